@@ -235,8 +235,9 @@ Hit latency
 
 A MemRd that matches a staged entry, with no write beat under way in its
 slice and nothing ahead of it on the gather bus, gives ``drs_valid`` with
-its tag 8 cycles after the M2S handshake edge, so the DRS handshake can be
-at the ninth edge. The limit is 11 cycles from the M2S handshake edge to
+its tag 8 cycles after the M2S handshake edge for slices 0, 1, 4 and 5, and
+7 cycles after it for the other slices, which skip the gather register at
+column 1. The DRS handshake can then be at the ninth (or eighth) edge. The limit is 11 cycles from the M2S handshake edge to
 the DRS handshake edge, with ``drs_ready`` held high.
 
 Operation
