@@ -1,0 +1,172 @@
+Design review
+=============
+
+Before any design work the plan was given, with the requirements and
+nothing else, to reviewers who had no part in it. They worked concrete cases
+through it step by step, recomputed its budgets and reported only the faults
+they could show with a failing case (DR-1 to DR-10). The plan was fixed, and
+a second reading of the fixed plan found the cases R2-1 to R2-5. The fixes
+are written into :doc:`spec` and :doc:`interface`.
+
+The bench runs named below are those of :doc:`verification`. None of the
+covering runs has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-1
+     - A MemRd waits on an entry in flight, and an invalidate, an age-out or
+       the throttle then cancels or withdraws the entry. The return is
+       discarded or never requested, the read gets no response and its pin
+       leaks the entry. If the entry is freed and reused, the read gets
+       another line.
+     - serious
+     - A demanded entry is never withdrawn or freed early. The cancel only
+       stops new matches, and the line is still fetched, written and served
+       to the waiting reads. A queued request of a demanded entry is
+       promoted to demand priority.
+     - ``cancel_wait`` (each of the three causes against a waiting read),
+       both protocol models
+     - not yet run
+   * - DR-2
+     - The throttle rises. A slice withdraws its queued lookup and frees
+       entry 7 while the arbiter, which has not yet seen the throttle,
+       issues ID 0x047. Entry 7 is reused for another line, and the first
+       line's return is taken as the second's.
+     - serious
+     - Only the arbiter withdraws. Each speculative request gets one
+       acknowledgement, issued or withdrawn, and the slice frees the entry
+       only on it.
+     - ``throttle`` (throttle toggled under load), both protocol models
+     - not yet run
+   * - DR-3
+     - The DRS register loads at E8, so the handshake is at E9 and a hit
+       takes 9 cycles, not 8. With a fixed four-cycle SRAM frame a lone read
+       waits up to three cycles for its slots, 12 in all, over the limit of
+       11.
+     - serious
+     - The latency is counted to the handshake edge, 9 cycles. The
+       scheduler gives a read the next two SRAM cycles when no write beat is
+       under way. Two spare cycles are kept, not three.
+     - ``hits`` (every frame phase) on the RTL and the final netlists
+     - not yet run
+   * - DR-4
+     - A MemInv for line X arrives, and the host's write goes to the backend
+       on the write channel. A later hint for X issues a lookup that the
+       backend serves before the write, so the old line is staged and a
+       later MemRd returns it.
+     - serious
+     - The invalidate is sent after the backend has ordered the write and
+       before the write completes to the host.
+     - ``invalidate`` (backend model orders the write before the notice),
+       message model
+     - not yet run
+   * - DR-5
+     - A 512-byte stride sends every hint to slice 0. Its fill buffer fills,
+       the head of the return path waits for a fill credit, and demand
+       returns and other slices' returns wait behind it. The return port
+       falls to a quarter of a line a cycle.
+     - serious
+     - One parking register lets other returns pass a return whose slice is
+       busy. The arbiter issues at most one speculative request every four
+       cycles to each slice, its fill rate.
+     - ``stride`` (return-port rate printed)
+     - not yet run
+   * - DR-6
+     - Demand reads alone at one line a cycle with a 100 ns backend round
+       trip need about 86 tags in flight, and the table had 64.
+     - serious
+     - Demand tag table of 128 entries, enough for a round trip of 120
+       cycles. Index in ID bits 6:0.
+     - ``demand`` (demand-only traffic at the bench's backend latency)
+     - not yet run
+   * - DR-7
+     - The divider has no reset. In four-state simulation the toggle
+       register stays unknown, so ``ctl_clk`` and ``ctl_phase`` are unknown
+       after both resets end.
+     - serious
+     - The divider is cleared while both resets are low, with its gate held
+       open meanwhile. Power-up asserts both resets.
+     - four-state reset simulation, ``core_reset``, ``ctl_reset``
+     - not yet run
+   * - DR-8
+     - The AXI4-Lite budgets on ``ctl_clk`` start after the divider's clock
+       gate, while the master aligns to ``ctl_phase`` at the boundary.
+     - minor
+     - None. Every port budget counts from the mean clock arrival at its
+       registers, and the integration notes require the master's clock to
+       be balanced to the control registers.
+     - sign-off port budgets in ``func``
+     - not yet run
+   * - DR-9
+     - An 80 µm spine holds 1,654 wires once the M6 straps take an eighth of
+       the M6 tracks, short of the 1,700 at the east end.
+     - minor
+     - Spine of 84 µm (1,736 wires), with the strap pattern in the wire
+       budget.
+     - top global-route congestion
+     - not yet run
+   * - DR-10
+     - A slice of 122 × 85 µm gives 52.5% utilization, not 52%.
+     - minor
+     - 124 × 84 µm as the first figure. The slice is resized from the
+       first synthesis.
+     - slice placement utilization script
+     - not yet run
+   * - R2-1
+     - A read matches an entry in the cycle in which the arbiter withdraws
+       the entry's queued request, so the slice frees an entry that the read
+       waits on, and the read's promotion reaches an empty slot.
+     - serious
+     - A withdrawn acknowledgement for an entry with a read waiting, also
+       one that matched in that cycle, queues the request again at demand
+       priority and keeps the entry. The arbiter ignores a promotion for an
+       entry with no request in its slots.
+     - ``cancel_wait`` (withdrawal against a same-cycle match),
+       ``throttle``, pipeline model
+     - not yet run
+   * - R2-2
+     - A host write through the other CXL port invalidates only that port's
+       front end, so this front end serves its old staged copy of the line
+       to a later MemRd.
+     - serious
+     - A write through either port sends the MemInv to both front ends, and
+       the write completes only after both have accepted it.
+     - ``invalidate`` (writes from both ports), message model
+     - not yet run
+   * - R2-3
+     - Credits that the backend grants while the core domain is still in
+       reset are lost, so the block stays throttled or short of credits for
+       good.
+     - serious
+     - The counter resets to zero, and the backend grants all its buffers
+       by pulses from edge R+6 after ``core_rst_n`` is sampled high.
+     - ``core_reset`` (credits granted from R+6, ``STATUS`` read after
+       start-up), ``mixed``
+     - not yet run
+   * - R2-4
+     - During a joint reset the control clock runs at the core rate, so a
+       ``ctl_rst_n`` that rises before or with ``core_rst_n`` releases the
+       control registers on an edge that timing analysis does not see.
+     - serious
+     - ``ctl_rst_n`` never rises while ``core_rst_n`` is low, and after a
+       joint reset rises at a ``ctl_clk`` edge at least 4 control cycles
+       after ``core_rst_n``.
+     - bench assertion on its reset driver, ``core_reset``, ``ctl_reset``
+     - not yet run
+   * - R2-5
+     - With reads always first, a slice that receives a read every other
+       cycle holds its fills for 64 cycles, and its full fill buffer stops
+       ``bret_ready`` for the whole return port, demand returns included.
+     - serious
+     - After each completed read a waiting fill gets the next two SRAM
+       cycles, so a backlog of both alternates in a four-cycle frame.
+     - ``backlog`` (return-port rate and fill wait printed), ``hits``
+     - not yet run
