@@ -219,6 +219,11 @@ the block never sends a request without a credit. The backend holds at most
 backend must start granting no earlier than the first cycle in which
 ``m2s_ready`` may be high after a core reset (:ref:`resets`).
 
+The backend must not return a request's line, or its miss, earlier than 8
+cycles after the ``breq_valid`` cycle of that request. The front end
+acknowledges an issued request to its slice in fewer cycles than that, so a
+slice always knows a request is outstanding before its return arrives.
+
 Throughput
 ~~~~~~~~~~
 
