@@ -29,3 +29,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Port budgets of the slice, derived from the top's pipeline in doc/flow.rst
+
+[[timing.port]]
+name = ["req_*", "ret_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["gat_valid"]
+modes = ["func"]
+output_ns = [0.0, 1.065]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["gat_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["gat_tag*", "gat_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["bq_*", "crd_*", "evt_*", "cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*", "clk"]
+modes = ["func"]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.25]
+output_ns = [0.0, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

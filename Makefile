@@ -1,0 +1,245 @@
+# Speculative-read front end: synthesis and layout of the slice partition and the top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+include tools/checks.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := build/kit/lib
+RUN ?= base
+
+export PLATFORM_DIR KIT_LIB_DIR THREADS
+
+.PHONY: all
+all: slice-checks slice-views top-place top-route-check
+
+# Kit libraries
+# Cell views by Vt and corner. The kit ships most of them gzipped, and every tool reads the plain copies
+# under build/, so the order and the set of views are the same in synthesis and layout.
+LIB_VTS := RVT LVT SLVT
+LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
+kit_lib = $(KIT_LIB_DIR)/$(notdir $(basename $(basename $(firstword \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*))))).lib
+corner_libs = $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),$(call kit_lib,$(group),$(vt),$(1))))
+SS_LIBS := $(call corner_libs,SS)
+FF_LIBS := $(call corner_libs,FF)
+
+$(KIT_LIB_DIR)/%.lib: | $(KIT_LIB_DIR)
+	if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then \
+	    gunzip -c $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz > $@; \
+	else \
+	    cp $(PLATFORM_DIR)/lib/NLDM/$*.lib $@; \
+	fi
+
+$(KIT_LIB_DIR):
+	mkdir -p $@
+
+.PHONY: kit-libs
+kit-libs: $(SS_LIBS) $(FF_LIBS)
+
+# Content stamps
+# A stage depends on the sums of its inputs, so a file that is written again unchanged starts nothing.
+# $(call content_stamp,STAMP,INPUTS)
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Cells that neither synthesis nor layout may use
+# The x1p and xp sizes crowd the pins, and DFFHQx4 has no scan twin. Scan flops come in only at the scan
+# swap, and clock gates only where the RTL instantiates them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) SDF* ICG*
+export DONT_USE
+
+# Settings that live in make, kept as a file, so that a change to them restarts what reads them
+MAKE_SETTINGS := build/srf_slice/make_settings.txt
+
+$(MAKE_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "DONT_USE=$(DONT_USE)" "SYNTH_DONT_USE=$(SYNTH_DONT_USE)" "LIB_VTS=$(LIB_VTS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Levels
+LEVELS := srf_slice
+
+srf_slice_FILES := rtl/srf_clock_gate.v rtl/srf_sram.v $(sort $(wildcard rtl/srf_slice*.v))
+srf_slice_BLACKBOXES :=
+srf_slice_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+srf_slice_SDC := constraints/srf_slice_func.sdc
+srf_slice_PARAMETERS :=
+
+-include flow/srf_top/top.mk
+
+# Synthesis of a level: build/LEVEL/synth/LEVEL.v
+define synthesis_rules
+$(eval $(call content_stamp,build/$(1)/synth/inputs.md5,$($(1)_FILES) $($(1)_SDC) tools/synth.tcl $(MAKE_SETTINGS) $(SS_LIBS) $($(1)_MACRO_LIBS)))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.md5
+	SYNTH_TOP=$(1) \
+	SYNTH_FILES="$($(1)_FILES)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SYNTH_PARAMETERS="$($(1)_PARAMETERS)" \
+	SYNTH_LIBS="$(SS_LIBS) $($(1)_MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=$($(1)_SDC) \
+	SYNTH_REPORTS=build/$(1)/synth \
+	SYNTH_NETLIST=$$@ \
+	SYNTH_THREADS=$(THREADS) \
+	$(synthesize) 2>&1 | tee build/$(1)/synth/synth.log
+
+.PHONY: $(1)-synth
+$(1)-synth: build/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# Slice layout
+SLICE := build/srf_slice/$(RUN)
+SLICE_FLOW := flow/srf_slice
+SLICE_COMMON := $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/settings.tcl $(wildcard flow/lib/*.tcl) $(srf_slice_SDC)
+SLICE_VIEWS := build/srf_slice/views
+
+export SLICE_SDC := $(srf_slice_SDC)
+export SLICE_MACRO_LIBS := $(srf_slice_MACRO_LIBS)
+
+# One layout stage: $(call slice_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
+# Every stage writes STAGE.odb for the next one, and STAGE.def and STAGE.v for other tools.
+define slice_stage
+$(eval $(call content_stamp,$(SLICE)/$(1).md5,$(2) $(3) $(SLICE_COMMON) $(MAKE_SETTINGS) $(SS_LIBS)))
+
+$(SLICE)/$(1).odb: $(SLICE)/$(1).md5
+	cd $(SLICE) && env STAGE=$(1) $(4) \
+	    $(call pnr_session,$(1).log,$(CURDIR)/$(3)) > /dev/null
+	@tail -n 4 $(SLICE)/$(1).log
+endef
+
+$(SLICE)/.dir:
+	mkdir -p $(@D) && touch $@
+
+SLICE_ENV = REPO=$(CURDIR) KIT_LIB_DIR=$(CURDIR)/$(KIT_LIB_DIR) CORNER=SS STAGE_DIR=$(CURDIR)/$(SLICE)
+
+$(eval $(call slice_stage,1_floorplan,build/srf_slice/synth/srf_slice.v,$(SLICE_FLOW)/floorplan.tcl,$(SLICE_ENV) NETLIST=$(CURDIR)/build/srf_slice/synth/srf_slice.v))
+$(eval $(call slice_stage,2_pdn,$(SLICE)/1_floorplan.def,$(SLICE_FLOW)/pdn.tcl,$(SLICE_ENV) PREVIOUS=1_floorplan))
+$(eval $(call slice_stage,3_scan,$(SLICE)/2_pdn.def,$(SLICE_FLOW)/scan_swap.tcl,$(SLICE_ENV) PREVIOUS=2_pdn))
+$(eval $(call slice_stage,4_1_stitch,$(SLICE)/3_scan.def,$(SLICE_FLOW)/scan_stitch.tcl,$(SLICE_ENV) PREVIOUS=3_scan))
+$(eval $(call slice_stage,4_2_global,$(SLICE)/4_1_stitch.def,$(SLICE_FLOW)/place.tcl,$(SLICE_ENV) PREVIOUS=4_1_stitch PLACE_STEP=global))
+$(eval $(call slice_stage,4_3_repair,$(SLICE)/4_2_global.def,$(SLICE_FLOW)/place.tcl,$(SLICE_ENV) PREVIOUS=4_2_global PLACE_STEP=repair))
+$(eval $(call slice_stage,4_4_placed,$(SLICE)/4_3_repair.def,$(SLICE_FLOW)/place.tcl,$(SLICE_ENV) PREVIOUS=4_3_repair PLACE_STEP=detail))
+
+$(SLICE)/%.def: $(SLICE)/%.odb ;
+
+$(SLICE)/1_floorplan.md5: | $(SLICE)/.dir
+
+.PHONY: slice-floorplan slice-global slice-place
+slice-floorplan: $(SLICE)/2_pdn.odb
+slice-global: $(SLICE)/4_2_global.odb
+slice-place: $(SLICE)/4_4_placed.odb
+
+# Checks on a placed or globally placed slice: constraints, macros, supplies, then the floorplan targets
+$(SLICE)/%.checked: $(SLICE)/%.odb $(SLICE_FLOW)/checks.tcl $(SLICE_COMMON) scripts/check_floorplan.tcl
+	cd $(SLICE) && env $(SLICE_ENV) PREVIOUS=$* \
+	    $(call pnr_session,$*_checks.log,$(CURDIR)/$(SLICE_FLOW)/checks.tcl) > /dev/null
+	@tail -n 6 $(SLICE)/$*_checks.log
+	LAYOUT=$(SLICE)/$*.def SETTINGS=$(SLICE_FLOW)/settings.tcl LEGAL=$(if $(filter %placed,$*),1,0) \
+	    openroad -no_splash -exit -no_init \
+	    -log $(SLICE)/$*_floorplan_check.log scripts/check_floorplan.tcl > /dev/null \
+	    || { tail -n 20 $(SLICE)/$*_floorplan_check.log; exit 1; }
+	@tail -n 3 $(SLICE)/$*_floorplan_check.log
+	touch $@
+
+.PHONY: slice-checks
+slice-checks: $(SLICE)/4_4_placed.checked
+
+# Views for the top: one abstract, and one timing model a corner, each corner in its own session. They are
+# written from constraints without the ports' driving cells, which would add the clock port's driver to
+# every arc of the model.
+$(SLICE_VIEWS)/srf_slice_views.sdc: $(srf_slice_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE)/4_4_placed.odb $(SLICE_VIEWS)/srf_slice_views.sdc $(SLICE_FLOW)/views.tcl $(FF_LIBS)
+	cd $(SLICE) && env $(SLICE_ENV) CORNER=$* PREVIOUS=4_4_placed VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
+	    SLICE_SDC=$(SLICE_VIEWS)/srf_slice_views.sdc \
+	    $(call pnr_session,views_$*.log,$(CURDIR)/$(SLICE_FLOW)/views.tcl) > /dev/null
+	@tail -n 3 $(SLICE)/views_$*.log
+
+$(SLICE_VIEWS)/srf_slice.lef: $(SLICE_VIEWS)/srf_slice_SS.lib
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib $(SLICE_VIEWS)/srf_slice.lef
+
+# Picture of the placed slice, drawn by OpenROAD's viewer without a display
+doc/figures/srf_slice_placed.png: $(SLICE)/4_4_placed.def $(SLICE_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ \
+	    openroad -no_splash -exit -no_init -log $(SLICE)/picture.log $(SLICE_FLOW)/picture.tcl > /dev/null
+
+.PHONY: slice-picture
+slice-picture: doc/figures/srf_slice_placed.png
+
+# Equivalence of the last netlist of a run with the RTL
+SLICE_EQUIV = $(realpath build)/srf_slice/$(RUN)/equiv
+SLICE_EQUIV_CLOCKS := clk
+SLICE_EQUIV_CONSTANTS := scan_en: 0
+
+$(SLICE)/equiv/job.yaml: $(SLICE)/4_2_global.odb build/srf_slice/synth/srf_slice.v $(srf_slice_FILES) tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(SLICE)/4_2_global_equiv.v $(@D)/in/netlist.v
+	rm -rf $(@D)/in/stages && cp -r build/srf_slice/synth/stages $(@D)/in/stages
+	$(call equiv_reference,srf_slice,$(SS_LIBS) $(srf_slice_MACRO_LIBS),scan_out,$(@D)/in/reference.v,$(srf_slice_FILES))
+	$(call equiv_job,$@,srf_slice,$(foreach lib,$(SS_LIBS) $(srf_slice_MACRO_LIBS),'$(realpath $(lib))'),$(SLICE_EQUIV_CLOCKS),$(SLICE_EQUIV_CONSTANTS),in/stages,in/reference.v,in/netlist.v)
+
+.PHONY: slice-equiv
+slice-equiv: $(SLICE)/equiv/job.yaml
+	cd $(SLICE_EQUIV) && $(call equiv_run,job.yaml)
+
+# Continuous integration: the slice through global placement, its checks, and the equivalence proof
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) RUN=ci build/srf_slice/ci/4_2_global.checked
+	$(MAKE) RUN=ci slice-equiv
+	$(MAKE) RUN=ci tests
+
+# Tests that a bad input fails
+TEST_OUT := build/tests
+
+.PHONY: test-withdrawn test-check-floorplan tests
+tests: test-withdrawn test-check-floorplan
+
+# A netlist that instantiates the withdrawn 64x256 shape must stop the floorplan.
+test-withdrawn: $(SLICE_COMMON) $(SLICE_FLOW)/floorplan.tcl
+	rm -rf $(TEST_OUT)/withdrawn && mkdir -p $(TEST_OUT)/withdrawn
+	if cd $(TEST_OUT)/withdrawn && env $(SLICE_ENV) NETLIST=$(CURDIR)/tests/cases/withdrawn_macro.v \
+	    $(call pnr_session,floorplan.log,$(CURDIR)/$(SLICE_FLOW)/floorplan.tcl) > /dev/null; then \
+	    echo "FAIL: the withdrawn shape passed"; exit 1; fi
+	grep -q 'withdrawn macro fakeram7_64x256' $(TEST_OUT)/withdrawn/floorplan.log
+	@echo "PASS: the withdrawn shape stopped the floorplan"
+
+# The floorplan check must reject the globally placed slice with one macro turned by 90 degrees.
+test-check-floorplan: $(SLICE)/4_2_global.def
+	rm -rf $(TEST_OUT)/rotated && mkdir -p $(TEST_OUT)/rotated
+	tclsh tests/cases/rotate_macro.tcl $< $(TEST_OUT)/rotated/rotated.def
+	if LAYOUT=$(TEST_OUT)/rotated/rotated.def SETTINGS=$(SLICE_FLOW)/settings.tcl openroad -no_splash -exit \
+	    -no_init -log $(TEST_OUT)/rotated/check.log scripts/check_floorplan.tcl > /dev/null; then \
+	    echo "FAIL: the turned macro passed"; exit 1; fi
+	grep -q 'orientation' $(TEST_OUT)/rotated/check.log
+	@echo "PASS: the turned macro failed the floorplan check"
+
+.PHONY: clean-slice
+clean-slice:
+	rm -rf $(SLICE)
+
+# Protocol models, run outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model all

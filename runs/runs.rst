@@ -1,0 +1,84 @@
+Runs
+====
+
+Every decisive run of the flow, with a record of its own. Times are in ps at
+the slow corner. Runs top-1 to top-4 used the estimated slice views and top-5
+the slice's views from its placed layout, so all figures are estimates. Area
+is the design area that the placer reports, slices included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 12 9 12 9 10
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area (µm²)
+   * - :doc:`top-1-first-place`
+     - global route
+     - -33.2
+     - -273
+     - +3.8
+     - 523
+     - not routed
+     - 91,136
+   * - :doc:`top-2-tag-region`
+     - placement
+     - -2,990
+     - -2,277,622
+     - +15.6
+     - not run
+     - not routed
+     - 91,284
+   * - :doc:`top-3-region-for-placement`
+     - global route
+     - +91.2
+     - 0
+     - +16.9
+     - 148
+     - not routed
+     - 91,121
+   * - :doc:`top-4-slice-outline`
+     - global route
+     - +87.5
+     - 0
+     - +15.5
+     - 79
+     - not routed
+     - 93,156
+   * - :doc:`top-5-slice-views`
+     - global route
+     - +53.8
+     - 0
+     - +16.7
+     - 267
+     - not routed
+     - 94,979
+   * - :doc:`slice-1-first-place`
+     - placement
+     - +133.8
+     - 0
+     - +6.6
+     - not run
+     - not routed
+     - 5,476
+   * - :doc:`slice-2-budgets`
+     - placement
+     - +54.7
+     - 0
+     - +22.1
+     - 9
+     - not routed
+     - 5,460
+   * - :doc:`slice-3-match-guide`
+     - placement
+     - +57.8
+     - 0
+     - +21.9
+     - 1,940
+     - not routed
+     - 5,465
