@@ -28,6 +28,7 @@ kit_lib = $(KIT_LIB_DIR)/$(notdir $(basename $(basename $(firstword \
 corner_libs = $(foreach vt,$(LIB_VTS),$(foreach group,$(LIB_GROUPS),$(call kit_lib,$(group),$(vt),$(1))))
 SS_LIBS := $(call corner_libs,SS)
 FF_LIBS := $(call corner_libs,FF)
+TT_LIBS := $(call corner_libs,TT)
 
 $(KIT_LIB_DIR)/%.lib: | $(KIT_LIB_DIR)
 	if [ -f $(PLATFORM_DIR)/lib/NLDM/$*.lib.gz ]; then \
@@ -40,7 +41,7 @@ $(KIT_LIB_DIR):
 	mkdir -p $@
 
 .PHONY: kit-libs
-kit-libs: $(SS_LIBS) $(FF_LIBS)
+kit-libs: $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)
 
 # Content stamps
 # A stage depends on the sums of its inputs, so a file that is written again unchanged starts nothing.
@@ -167,7 +168,7 @@ $(SLICE_VIEWS)/srf_slice_views.sdc: $(srf_slice_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE)/4_4_placed.odb $(SLICE_VIEWS)/srf_slice_views.sdc $(SLICE_FLOW)/views.tcl $(FF_LIBS)
+$(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE)/4_4_placed.odb $(SLICE_VIEWS)/srf_slice_views.sdc $(SLICE_FLOW)/views.tcl $(FF_LIBS) $(TT_LIBS)
 	cd $(SLICE) && env $(SLICE_ENV) CORNER=$* PREVIOUS=4_4_placed VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
 	    SLICE_SDC=$(SLICE_VIEWS)/srf_slice_views.sdc \
 	    $(call pnr_session,views_$*.log,$(CURDIR)/$(SLICE_FLOW)/views.tcl) > /dev/null
@@ -176,7 +177,7 @@ $(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE)/4_4_placed.odb $(SLICE_VIEWS)/srf_slice
 $(SLICE_VIEWS)/srf_slice.lef: $(SLICE_VIEWS)/srf_slice_SS.lib
 
 .PHONY: slice-views
-slice-views: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib $(SLICE_VIEWS)/srf_slice.lef
+slice-views: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib $(SLICE_VIEWS)/srf_slice_TT.lib $(SLICE_VIEWS)/srf_slice.lef
 
 # Picture of the placed slice, drawn by OpenROAD's viewer without a display
 doc/figures/srf_slice_placed.png: $(SLICE)/4_4_placed.def $(SLICE_FLOW)/picture.tcl

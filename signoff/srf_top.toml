@@ -1,4 +1,4 @@
-include = "signoff/srf_top.limits.toml"
+include = ["signoff/srf_top.limits.toml", "signoff/srf_top.power.toml"]
 design = "design.json"
 
 [files]
