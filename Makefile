@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/slice_layout.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -137,14 +138,56 @@ $(eval $(call slice_stage,4_2_global,$(SLICE)/4_1_stitch.def,$(SLICE_FLOW)/place
 $(eval $(call slice_stage,4_3_repair,$(SLICE)/4_2_global.def,$(SLICE_FLOW)/place.tcl,$(SLICE_ENV) PREVIOUS=4_2_global PLACE_STEP=repair))
 $(eval $(call slice_stage,4_4_placed,$(SLICE)/4_3_repair.def,$(SLICE_FLOW)/place.tcl,$(SLICE_ENV) PREVIOUS=4_3_repair PLACE_STEP=detail))
 
+# Clock tree and routing
+# Behind the tree every stage reads the constraints with the tree built, and the repairs time both
+# corners in both modes.
+SLICE_SHIFT_SDC := constraints/srf_slice_shift.sdc
+SLICE_TREE_ENV = $(SLICE_ENV) CLOCK_TREE_BUILT=1
+SLICE_REPAIR_ENV = $(SLICE_TREE_ENV) CORNERS="SS FF" SLICE_SHIFT_SDC=$(SLICE_SHIFT_SDC)
+SLICE_REPAIR_INPUTS := $(SLICE_SHIFT_SDC) $(SLICE_FLOW)/report.tcl $(FF_LIBS)
+
+$(eval $(call slice_stage,5_1_cts,$(SLICE)/4_4_placed.def $(SLICE_FLOW)/report.tcl tools/slice_layout.mk,$(SLICE_FLOW)/cts.tcl,$(SLICE_ENV) PREVIOUS=4_4_placed CTS_STEP=tree CTS_OPTIONS="$(SLICE_CTS_OPTIONS)"))
+$(eval $(call slice_stage,5_2_repair,$(SLICE)/5_1_cts.def $(SLICE_REPAIR_INPUTS),$(SLICE_FLOW)/cts.tcl,$(SLICE_REPAIR_ENV) PREVIOUS=5_1_cts CTS_STEP=repair))
+$(eval $(call slice_stage,6_1_groute,$(SLICE)/5_2_repair.def $(SLICE_REPAIR_INPUTS),$(SLICE_FLOW)/route.tcl,$(SLICE_REPAIR_ENV) PREVIOUS=5_2_repair ROUTE_STEP=global))
+$(eval $(call slice_stage,6_2_route,$(SLICE)/6_1_groute.def $(SLICE_FLOW)/report.tcl,$(SLICE_FLOW)/route.tcl,$(SLICE_TREE_ENV) PREVIOUS=6_1_groute ROUTE_STEP=detail))
+$(eval $(call slice_stage,6_3_finish,$(SLICE)/6_2_route.def,$(SLICE_FLOW)/finish.tcl,$(SLICE_TREE_ENV) PREVIOUS=6_2_route))
+
 $(SLICE)/%.def: $(SLICE)/%.odb ;
 
 $(SLICE)/1_floorplan.md5: | $(SLICE)/.dir
 
-.PHONY: slice-floorplan slice-global slice-place
+.PHONY: slice-floorplan slice-global slice-place slice-cts slice-route
 slice-floorplan: $(SLICE)/2_pdn.odb
 slice-global: $(SLICE)/4_2_global.odb
 slice-place: $(SLICE)/4_4_placed.odb
+slice-cts: $(SLICE)/5_2_repair.odb
+slice-route: $(SLICE)/6_3_finish.odb
+
+# Final layout: DEF, netlist and GDS
+# The GDS takes every cell's layout from the kit. The macro ships no layout, so it stays an empty cell,
+# which sign-off takes as a black box.
+SLICE_FINAL := build/srf_slice/final
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+$(SLICE_FINAL)/srf_slice.def: $(SLICE)/6_3_finish.odb
+	mkdir -p $(@D)
+	cp $(SLICE)/6_3_finish.def $@
+	cp $(SLICE)/6_3_finish.v $(SLICE_FINAL)/srf_slice.v
+
+$(SLICE_FINAL)/srf_slice.v: $(SLICE_FINAL)/srf_slice.def ;
+
+$(SLICE_FINAL)/srf_slice.gds: $(SLICE_FINAL)/srf_slice.def $(SLICE_FLOW)/gds.py
+	$(KLAYOUT_PYTHON) $(SLICE_FLOW)/gds.py --def $< --top srf_slice \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) \
+	    --empty fakeram7_128x64 --out $@ > $(SLICE)/gds.log
+	@tail -n 2 $(SLICE)/gds.log
+
+.PHONY: slice-gds slice-final
+slice-gds: $(SLICE_FINAL)/srf_slice.gds
+slice-final: $(SLICE_FINAL)/srf_slice.def $(SLICE_FINAL)/srf_slice.gds slice-views doc/figures/srf_slice_routed.png
 
 # Checks on a placed or globally placed slice: constraints, macros, supplies, then the floorplan targets
 $(SLICE)/%.checked: $(SLICE)/%.odb $(SLICE_FLOW)/checks.tcl $(SLICE_COMMON) scripts/check_floorplan.tcl
@@ -162,14 +205,14 @@ $(SLICE)/%.checked: $(SLICE)/%.odb $(SLICE_FLOW)/checks.tcl $(SLICE_COMMON) scri
 slice-checks: $(SLICE)/4_4_placed.checked
 
 # Views for the top: one abstract, and one timing model a corner, each corner in its own session. They are
-# written from constraints without the ports' driving cells, which would add the clock port's driver to
-# every arc of the model.
+# written from the routed slice with its tree and extracted wires, and from constraints without the ports'
+# driving cells, which would add the clock port's driver to every arc of the model.
 $(SLICE_VIEWS)/srf_slice_views.sdc: $(srf_slice_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE)/4_4_placed.odb $(SLICE_VIEWS)/srf_slice_views.sdc $(SLICE_FLOW)/views.tcl $(FF_LIBS) $(TT_LIBS)
-	cd $(SLICE) && env $(SLICE_ENV) CORNER=$* PREVIOUS=4_4_placed VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
+$(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE)/6_3_finish.odb $(SLICE_VIEWS)/srf_slice_views.sdc $(SLICE_FLOW)/views.tcl $(FF_LIBS) $(TT_LIBS)
+	cd $(SLICE) && env $(SLICE_TREE_ENV) CORNER=$* PREVIOUS=6_3_finish VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
 	    SLICE_SDC=$(SLICE_VIEWS)/srf_slice_views.sdc \
 	    $(call pnr_session,views_$*.log,$(CURDIR)/$(SLICE_FLOW)/views.tcl) > /dev/null
 	@tail -n 3 $(SLICE)/views_$*.log
@@ -179,14 +222,20 @@ $(SLICE_VIEWS)/srf_slice.lef: $(SLICE_VIEWS)/srf_slice_SS.lib
 .PHONY: slice-views
 slice-views: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib $(SLICE_VIEWS)/srf_slice_TT.lib $(SLICE_VIEWS)/srf_slice.lef
 
-# Picture of the placed slice, drawn by OpenROAD's viewer without a display
+# Pictures of the placed and the routed slice, drawn by OpenROAD's viewer without a display
 doc/figures/srf_slice_placed.png: $(SLICE)/4_4_placed.def $(SLICE_FLOW)/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_LAYERS=M6 PICTURE_WIDTH=640 PICTURE_SUPPLIES=1 \
 	    openroad -no_splash -exit -no_init -log $(SLICE)/picture.log $(SLICE_FLOW)/picture.tcl > /dev/null
 
+doc/figures/srf_slice_routed.png: $(SLICE_FINAL)/srf_slice.def $(SLICE_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6" \
+	    PICTURE_WIDTH=480 PICTURE_SUPPLIES=0 \
+	    openroad -no_splash -exit -no_init -log $(SLICE)/picture_routed.log $(SLICE_FLOW)/picture.tcl > /dev/null
+
 .PHONY: slice-picture
-slice-picture: doc/figures/srf_slice_placed.png
+slice-picture: doc/figures/srf_slice_placed.png doc/figures/srf_slice_routed.png
 
 # Equivalence of the last netlist of a run with the RTL
 SLICE_EQUIV = $(realpath build)/srf_slice/$(RUN)/equiv

@@ -66,7 +66,7 @@
       "+test=throttle",
       "+test=aging",
       "+test=invalidate",
-      "+test=cancel_wait",
+      "+test=cancel",
       "+test=stride",
       "+test=core_reset",
       "+test=ctl_reset",

@@ -32,7 +32,7 @@ covering runs has been run yet.
        stops new matches, and the line is still fetched, written and served
        to the waiting reads. A queued request of a demanded entry is
        promoted to demand priority.
-     - ``cancel_wait`` (each of the three causes against a waiting read),
+     - ``cancel`` (each of the three causes against a waiting read),
        both protocol models
      - not yet run
    * - DR-2
@@ -129,7 +129,7 @@ covering runs has been run yet.
        one that matched in that cycle, queues the request again at demand
        priority and keeps the entry. The arbiter ignores a promotion for an
        entry with no request in its slots.
-     - ``cancel_wait`` (withdrawal against a same-cycle match),
+     - ``cancel`` (withdrawal against a same-cycle match),
        ``throttle``, pipeline model
      - not yet run
    * - R2-2

@@ -4,8 +4,8 @@ Slice flow
 The slice (``srf_slice``) is hardened once and placed eight times under the
 top. It holds the match table, the entry state, the pending-demand queue and
 the staging buffer with its four ``fakeram7_128x64`` macros. The flow takes its
-RTL through synthesis, floorplan, power grid, scan and placement, and writes
-the views that the top reads. It is a set of Tcl scripts in
+RTL through synthesis, floorplan, power grid, scan, placement, clock tree and
+routing to a GDS, and writes the views that the top reads. It is a set of Tcl scripts in
 ``flow/srf_slice/`` with shared procedures in ``flow/lib/``, run by the
 ``Makefile``. Each layout stage is a session of its own that reads the last
 stage's database and writes a database, a DEF and a netlist. The tool commands
@@ -104,8 +104,9 @@ to whole rows (0.27 µm) and sites (0.054 µm).
      - 53.25% (cells, taps and macros over the core)
 
 The placed figure is 1.3 points over 52% because the repair steps add buffers.
-The floorplan check accepts 51% to 55%, which leaves room for the tree and
-the timing repairs still to come.
+The floorplan check, which judges the placement, accepts 51% to 55%. The
+tree and the timing repairs behind it add another 3.1 points, mostly hold
+buffers, so the routed slice stands at 56.3%.
 
 Macros
 ------
@@ -372,18 +373,173 @@ little.
    macros are in the middle with the channel between them, and the pins run
    along the top edge.
 
+Clock tree
+----------
+
+The tree is built at the slow corner from LVT buffers (``BUFx4``, ``BUFx8``
+and ``BUFx12f``, with a ``BUFx12f`` at the root). Its wires are estimated on
+M5, where the trunks are routed, at 19 Ω/µm rather than the platform's
+51 Ω/µm. The tree builder takes a skew bound of 25 ps and aims at 60 ps of
+slew at the clock pins, because sign-off allows 60 ps at the typical corner
+and the slow corner is always the slower one. Those two options are the
+router's own, so they live in ``tools/slice_layout.mk``.
+
+Left alone, the tree builder gives the four macros a tree of their own, and
+they would be clocked well apart from the registers that feed and read them.
+We take the macros' clock pins off ``clk`` before the tree is built. Once it
+stands, each column of macros gets a ``BUFx12f`` beside its two clock pins,
+fed from the input net of the nearest leaf buffer whose branch has no clock
+gate, so the macros are clocked with the registers around them and never
+through a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Slow corner, placement estimate
+   * - sinks
+     - 6,022 scan flops and 80 clock gates, with 4 macros on their own two
+       buffers
+   * - clock buffers
+     - 552, 495 of them leaves, 4 to 6 levels
+   * - latency at the registers
+     - 194 to 217 ps
+   * - skew
+     - 23 ps (the timer reads 57 ps with the derates)
+   * - largest slew at a register
+     - 50 ps
+   * - clock wire
+     - 17,107 µm
+
+The clock gates are reached about 110 ps before the registers that they
+clock, which is normal for a gate at the root of its branch. Their enables
+then have that much less time, and the timer checks them as gating setup.
+
+Timing repair after the tree
+----------------------------
+
+The repairs behind the tree run in a new session that reads the constraints
+with the tree built, so every port budget counts from the registers' mean
+clock arrival. The session times four scenes, the slow (SS) and fast (FF)
+corners in the functional mode and in the shift mode. Shift-mode hold needs
+the repair as much as functional hold, because every chain hop from a flop's
+``QN`` to its neighbour's ``SI`` is short. The step repairs slew and load,
+then setup with a margin of 10 ps, then hold with a margin of 12 ps, and
+legalizes the placement. The hold margin keeps the few picoseconds by which
+the top's flat timing reads a block worse than the block alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Scene
+     - Setup WNS before
+     - Hold WNS before
+     - Setup WNS after
+     - Hold WNS after
+   * - func, SS
+     - −22.2 ps
+     - −32.6 ps
+     - +40.1 ps
+     - +21.4 ps
+   * - func, FF
+     - +83.2 ps
+     - −26.2 ps
+     - +94.2 ps
+     - +12.0 ps
+   * - shift, SS
+     - +3,659 ps
+     - −32.6 ps
+     - +3,654 ps
+     - +21.4 ps
+   * - shift, FF
+     - +4,092 ps
+     - −26.2 ps
+     - +4,097 ps
+     - +12.0 ps
+
+Hold missed at 1,728 ends before the repair, and the repairs added 1,881 hold
+buffers. The repair on the global routes added 508 more. The macros' view asks for
+50 ps of hold on every input at every corner. Of the 2,389 hold buffers in the
+routed slice, 838 end a chain at a scan input, 137 at a macro input and 228 at
+a flop's data input, and the rest stand in front of other logic. The design
+area rose from 5,569 to 5,724 µm² (55.8% of the core).
+
+Routing
+-------
+
+Signals are routed on M2 to M6 and the clock on M4 to M6. Nothing is routed
+above M6, where the top's straps run. Global routing keeps a quarter of each
+layer's tracks in reserve, times the design on the global routes, repairs
+setup and hold with the same margins as after the tree, legalizes and routes
+the moved nets again. Detailed routing follows on M2 to M6. Each step is a
+session of its own and writes a database, a DEF and a netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Routed slice
+   * - global route
+     - 4 gcell edges over the reduced capacity by one track each, all with
+       free tracks, at the seam between the west macros where their clock
+       pins meet
+   * - hold buffers on the global routes
+     - 508
+   * - setup WNS, SS, global routes
+     - +2.1 ps before the repair, +39.1 ps after
+   * - detailed route
+     - 0 violations, 214,679 µm of wire and 276,398 vias
+   * - antennas
+     - none found (the kit's LEF states no antenna rules)
+
+Finish and GDS
+--------------
+
+After routing, fillers of all three Vts close every gap in the rows, since a
+gap takes the implant of the cells beside it (137,823 fillers). The final
+DEF and netlist are copied to ``build/srf_slice/final/``.
+
+``flow/srf_slice/gds.py`` streams the DEF to ``srf_slice.gds`` with KLayout,
+through the platform's layer map, and fills every cell from the kit's GDS of
+its Vt. The LEF's abstract shapes never reach the GDS. The kit ships no
+layout for ``fakeram7_128x64``, so the macro stays an empty cell, which
+sign-off treats as a black box with its LEF pins. The slice's own pins are on
+datatype 251 and their labels on datatype 2, as the platform's map gives them.
+
+.. figure:: figures/srf_slice_routed.png
+   :width: 90%
+
+   The signal and clock wires of the routed slice on M2 to M6, drawn by
+   ``make slice-picture`` without the supply nets. The dark rows across the
+   die are the tracks of the M6 straps, and the pins run along the top edge.
+
 Views
 -----
 
 The top reads an abstract (``srf_slice.lef``) and a timing model for each
-corner (``srf_slice_SS.lib``, ``srf_slice_FF.lib``) from
-``build/srf_slice/views/``. They are written from the placed slice, each
-corner in a session of its own, so that the fast model gets the fast
-clock-to-output. The constraints for them are the functional ones without the
-driving cells, which would count the clock port's driver into every arc. The
-abstract blocks every layer that the slice uses. Until the slice is routed,
-the models rest on an ideal clock and estimated wires, and the macros' timing
-on their typical view, so their figures are estimates.
+corner (``srf_slice_SS.lib``, ``srf_slice_FF.lib``, ``srf_slice_TT.lib``) from
+``build/srf_slice/views/``. They are written from the routed and filled slice,
+with its tree and with wires extracted by the platform's rules, each corner in
+a session of its own, so that the fast model gets the fast clock-to-output.
+The constraints for them are the functional ones without the driving cells,
+which would count the clock port's driver into every arc. The models carry the
+slice's own clock insertion: at the slow corner the clock reaches the
+registers 187 to 216 ps after the pin (the ``max_clock_tree_path`` of the
+model), and at the fast corner 115 to 127 ps. The abstract blocks every layer
+that the slice uses. The macros' timing rests on their typical view.
+
+Sign-off
+--------
+
+``signoff/srf_slice.toml`` hands sign-off the synthesized netlist and the
+final DEF and GDS, and times both modes at the slow, typical and fast
+corners. The routed slice passes every layout, timing, DRC and LVS check,
+with +67.7 ps of setup slack at the slow corner and +11.0 ps of hold at the
+fast one. Run slice-4-routed in ``runs/`` has the figures and what stayed
+open.
 
 Make targets
 ------------
@@ -406,10 +562,19 @@ Make targets
    * - ``slice-checks``
      - the constraint, macro and supply checks and the floorplan check on
        ``4_4_placed``
+   * - ``slice-cts``
+     - ``5_1_cts`` (the tree) and ``5_2_repair`` (timing repair behind it)
+   * - ``slice-route``
+     - ``6_1_groute``, ``6_2_route`` and ``6_3_finish`` (fillers)
+   * - ``slice-gds``
+     - ``build/srf_slice/final/`` with ``srf_slice.def``, ``srf_slice.v``
+       and ``srf_slice.gds``
    * - ``slice-views``
-     - the abstract and both timing models
+     - the abstract and the three timing models, from the routed slice
+   * - ``slice-final``
+     - the final layout, the views and the routed picture
    * - ``slice-picture``
-     - ``doc/figures/srf_slice_placed.png``
+     - ``doc/figures/srf_slice_placed.png`` and ``srf_slice_routed.png``
    * - ``slice-equiv``
      - the equivalence proof of ``4_2_global`` against the RTL
    * - ``tests``
@@ -420,7 +585,8 @@ Make targets
 
 ``RUN`` names the run's folder (``base`` by default). Every stage depends on
 the checksums of its inputs (its script, the shared scripts, the constraints,
-the libraries, the make settings and the last stage's DEF), so a stage runs
+the libraries, the make settings and the last stage's DEF; from the tree on
+also the shift constraints and the fast libraries), so a stage runs
 again only if one of them changed, and a stage that writes the same DEF again
 starts nothing after it. ``THREADS`` sets the tools' threads (8).
 

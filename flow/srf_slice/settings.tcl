@@ -40,10 +40,29 @@ set scan_chain_limit 400
 # synchronizer's first stage.
 set scan_chain_end_avoid {reset_n_q*}
 
+# Placement
+set place_density 0.60
+
+# Clock tree
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Timing repair
+# The hold margin covers the few ps that the top's flat timing reads worse than the slice alone.
+set setup_margin 10
+set hold_margin 12
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
+set routing_adjustment 0.25
 
-# Placement
-set place_density 0.60
+# Finish
+# Fillers come in every Vt, since a gap takes the implant of the cells beside it.
+set filler_cells {}
+foreach vt {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -29,15 +29,26 @@ if {![info exists ::env(PREVIOUS)]} {
     }
 }
 
-# Timing views of the corner
-# The macros have a typical view only, which every corner reads.
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $::env(KIT_LIB_DIR)/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib] 0]
-    }
+# Timing views of the corners
+# A session times one corner (CORNER), or several (CORNERS) for the repairs after the tree. The macros
+# have a typical view only, which every corner reads.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : [list $corner]}]
+set corner [lindex $corners 0]
+set several [expr {[llength $corners] > 1}]
+if {$several} {
+    define_corners {*}$corners
 }
-foreach lib $::env(SLICE_MACRO_LIBS) {
-    read_liberty $lib
+foreach lib_corner $corners {
+    set corner_option [expr {$several ? [list -corner $lib_corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty {*}$corner_option \
+                [lindex [glob $::env(KIT_LIB_DIR)/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib] 0]
+        }
+    }
+    foreach lib $::env(SLICE_MACRO_LIBS) {
+        read_liberty {*}$corner_option $lib
+    }
 }
 
 # Design
@@ -50,8 +61,38 @@ if {[info exists ::env(PREVIOUS)]} {
 }
 check_withdrawn_design $withdrawn_macros
 
-read_constraints $repo/$::env(SLICE_SDC)
+# Constraints
+# Once the tree stands, the port budgets count from the registers' mean clock arrival. With the shift
+# mode, each corner is timed in both modes, so that hold in shift is repaired as well.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
+if {$several} {
+    # The fast corner's XOR and XNOR views lack an arc group that the slow ones have, which the timer
+    # tells once, when it builds its graph. It is built here, so that the warning is not taken for one
+    # of the constraints'.
+    report_checks -path_delay max > /dev/null
+}
+if {[info exists ::env(SLICE_SHIFT_SDC)]} {
+    set_mode func
+    read_constraints $repo/$::env(SLICE_SDC)
+    set_mode shift
+    foreach lib_corner $corners {
+        set libs [lmap lib [get_libs *] {
+            set name [get_name $lib]
+            expr {[string match "*_${lib_corner}_*" $name] || [string match fakeram* $name] ? $name : [continue]}
+        }]
+        define_scene shift_$lib_corner -mode shift -liberty $libs
+    }
+    read_constraints $repo/$::env(SLICE_SHIFT_SDC)
+    set_mode func
+} else {
+    read_constraints $repo/$::env(SLICE_SDC)
+}
 source $platform/setRC.tcl
+# Clock wires are estimated on the tree's own layer, M5, where the platform's figure is nearly three
+# times its resistance.
+set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE)
 if {[info exists ::env(PREVIOUS)]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
