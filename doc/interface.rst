@@ -341,6 +341,11 @@ Races on one line or resource
    * - age-out or throttle against a match in the same cycle
      - The match wins. The read pins the entry, and the cancel takes effect
        as for an entry with a read waiting.
+   * - age-out or throttle against a read that has not matched yet
+     - Free. A read that is still queued in its slice when the age-out or
+       the throttle cancels the entry of its line finds the entry cancelled
+       and is a demand read. The front end's own timing decides which comes
+       first, so a model must accept either outcome (and either count).
    * - withdraw against a read that matches
      - The request is queued again at demand priority (above).
    * - demand tag table full
