@@ -1,0 +1,92 @@
+# Flat timing of the top with its routed slices, one layout session for each mode and corner
+
+# Inputs: a routed run of the top, the routed slice, and the slice's extraction from its sign-off run
+FLAT_TOP_RUN ?= top-8
+FLAT_TOP_STAGE ?= 6_1_eco
+FLAT_TOP_NETLIST ?= build/srf_top/$(FLAT_TOP_RUN)/$(FLAT_TOP_STAGE).v
+FLAT_TOP_SPEF ?= build/srf_top/$(FLAT_TOP_RUN)/$(FLAT_TOP_STAGE).spef
+FLAT_SLICE_NETLIST ?= build/srf_slice/final/srf_slice.v
+FLAT_SLICE_PARASITICS ?= build/signoff/srf_slice/parasitics
+FLAT_OUT ?= build/flat/$(FLAT_TOP_RUN)
+
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_SDC_func := $(TOP_SDC)
+FLAT_SDC_shift := $(TOP_SHIFT_SDC)
+FLAT_LIBS_SS := $(SS_LIBS) $(srf_slice_MACRO_LIBS)
+FLAT_LIBS_FF := $(FF_LIBS) $(srf_slice_MACRO_LIBS)
+FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_THREADS := 4
+FLAT_TIMEOUT ?= 900
+
+# Environment of one run: $(call flat_env,MODE,CORNER,OUT)
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(FLAT_SDC_$(1)) \
+    FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(2).spef \
+    FLAT_SLICE_COUNT=8 FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
+
+# One session: $(call flat_session,OUT,ENVIRONMENT) is a shell command that gives the session's status
+flat_session = env $(2) timeout $(FLAT_TIMEOUT) $(call pnr_session,$(1)/flat.log,flow/flat_timing.tcl) > /dev/null
+
+# Each run keeps its status, so that a failing run leaves the other three to run and the summary fails.
+# $(call flat_run,MODE,CORNER)
+define flat_run
+$(FLAT_OUT)/$(1)_$(2)/status: flow/flat_timing.tcl $(FLAT_SDC_$(1)) $(FLAT_LIBS_$(2)) $(FLAT_TOP_NETLIST) \
+    $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_PARASITICS)/$(2).spef
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "flat timing, $(1) mode at $(2): $$(@D)/flat.log"
+	@status=0; $$(call flat_session,$$(@D),$$(call flat_env,$(1),$(2),$$(@D))) || status=$$$$?; \
+	    echo $$$$status > $$@
+	@grep -E '^FLAT (PASS|FAIL)|took' $$(@D)/flat.log || tail -n 5 $$(@D)/flat.log
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
+
+FLAT_STATUS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner)/status))
+
+# Table of the four runs; fails on any run that failed or left no result
+.PHONY: flat-timing
+.NOTPARALLEL: flat-timing
+flat-timing: $(FLAT_STATUS)
+	@{ printf '%-6s %-6s %10s %10s %10s %10s %12s %10s %8s\n' mode corner 'setup WNS' 'setup TNS' \
+	      'hold WNS' 'hold TNS' unannotated unclocked 'time s'; \
+	  for status in $(FLAT_STATUS); do \
+	      run=$$(dirname $$status); \
+	      if [ -s $$run/summary.tsv ]; then \
+	          awk -F'\t' '{ printf "%-6s %-6s %10s %10s %10s %10s %12s %10s %8s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9 }' \
+	              $$run/summary.tsv; \
+	      else \
+	          echo "$$(basename $$run): no result"; \
+	      fi; \
+	  done; } | tee $(FLAT_OUT)/summary.txt
+	@failed=0; for status in $(FLAT_STATUS); do \
+	    if [ "$$(cat $$status)" != 0 ]; then \
+	        failed=1; grep -h '^FLAT FAIL' $$(dirname $$status)/flat.log \
+	            || echo "FLAT FAIL: $$(dirname $$status) ended with status $$(cat $$status)"; \
+	    fi; \
+	done; [ $$failed = 0 ]
+
+# Bad inputs
+FLAT_TEST_OUT := build/tests/flat
+
+# The top with the clock pin of u_slice_3 left open must fail the flat run.
+.PHONY: test-flat-open-clock test-flat-missing-spef
+test-flat-open-clock: flow/flat_timing.tcl tests/cases/flat_open_slice_clock.sed $(FLAT_TOP_NETLIST)
+	rm -rf $(FLAT_TEST_OUT)/open_clock && mkdir -p $(FLAT_TEST_OUT)/open_clock
+	sed -f tests/cases/flat_open_slice_clock.sed $(FLAT_TOP_NETLIST) > $(FLAT_TEST_OUT)/open_clock/srf_top.v
+	if $(call flat_session,$(FLAT_TEST_OUT)/open_clock,$(call flat_env,func,SS,$(FLAT_TEST_OUT)/open_clock) \
+	    FLAT_TOP_NETLIST=$(FLAT_TEST_OUT)/open_clock/srf_top.v); then \
+	    echo "FAIL: the open slice clock passed"; exit 1; fi
+	grep -q '^FLAT FAIL: func SS: no clock at u_slice_3/clk' $(FLAT_TEST_OUT)/open_clock/flat.log
+	grep -q '^FLAT FAIL: func SS: [0-9]* register clock pins without a clock' $(FLAT_TEST_OUT)/open_clock/flat.log
+	@echo "PASS: the open slice clock failed the flat run"
+
+# A folder without the slice's SPEF must stop the run before it reads anything.
+test-flat-missing-spef: flow/flat_timing.tcl
+	rm -rf $(FLAT_TEST_OUT)/missing_spef && mkdir -p $(FLAT_TEST_OUT)/missing_spef/parasitics
+	if $(call flat_session,$(FLAT_TEST_OUT)/missing_spef,$(call flat_env,func,FF,$(FLAT_TEST_OUT)/missing_spef) \
+	    FLAT_SLICE_SPEF=$(FLAT_TEST_OUT)/missing_spef/parasitics/FF.spef); then \
+	    echo "FAIL: the run without the slice's SPEF passed"; exit 1; fi
+	grep -q '^FLAT FAIL: missing input .*/FF.spef' $(FLAT_TEST_OUT)/missing_spef/flat.log
+	@echo "PASS: the missing SPEF stopped the flat run"
+
+$(FLAT_OUT)/%/status test-flat-open-clock test-flat-missing-spef: THREADS := $(FLAT_THREADS)
