@@ -82,6 +82,7 @@ srf_slice_SDC := constraints/srf_slice_func.sdc
 srf_slice_PARAMETERS :=
 
 -include flow/srf_top/top.mk
+include tools/flat.mk
 
 # Synthesis of a level: build/LEVEL/synth/LEVEL.v
 define synthesis_rules

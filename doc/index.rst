@@ -16,3 +16,5 @@ hardened slices under one top in ASAP7 at 800 MHz.
    model
    flow
    flow_top
+   flat_timing
+   checks

@@ -1,0 +1,227 @@
+# Flat timing of srf_top with its routed slices, one mode and one corner a session
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
+set failures {}
+set started [clock milliseconds]
+file mkdir $out
+
+proc stop {message} {
+    puts "FLAT FAIL: $message"
+    exit 1
+}
+
+proc elapsed {} {
+    format %.1f [expr {([clock milliseconds] - $::started) / 1000.0}]
+}
+
+# Inputs
+# A file that is missing or empty stops the run before anything is read.
+set libs $::env(FLAT_LIBS)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set slice_netlist $::env(FLAT_SLICE_NETLIST)
+set slice_spef $::env(FLAT_SLICE_SPEF)
+set sdc $::env(FLAT_SDC)
+if {![llength $libs]} { stop "no Liberty files for $corner" }
+foreach path [concat $libs [list $top_netlist $top_spef $slice_netlist $slice_spef $sdc]] {
+    if {![file isfile $path] || [file size $path] == 0} { stop "missing input $path" }
+}
+
+# Libraries
+foreach lib $libs {
+    read_liberty $lib
+}
+
+# Netlists
+# No LEF is read, so the design links from Liberty alone and the slices stay hierarchical instances of
+# srf_slice, which read_spef -path needs. Fillers and taps have no Liberty and become empty boxes.
+read_verilog $slice_netlist
+read_verilog $top_netlist
+link_design srf_top
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == srf_slice" *] { get_full_name $cell }]]
+if {[llength $slices] != $::env(FLAT_SLICE_COUNT)} {
+    stop "[llength $slices] instances of srf_slice, not $::env(FLAT_SLICE_COUNT)"
+}
+puts "flat: linked srf_top with $slices at [elapsed] s"
+
+# Parasitics, the top's and one copy of the slice's for each instance
+read_spef $top_spef
+foreach slice $slices {
+    read_spef -path $slice $slice_spef
+}
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts [join [lrange [split $annotation \n] 0 40] \n]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    stop "no count of the drivers without parasitics"
+}
+set unannotated [expr {$unannotated + $partial}]
+if {$unannotated > $unannotated_limit} {
+    lappend failures "$unannotated drivers without parasitics, over the limit of $unannotated_limit"
+}
+puts "flat: parasitics read at [elapsed] s"
+
+# Constraints
+# The port budgets count from the mean clock arrival of the built tree, so the flag is set before the
+# SDC is read.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The staging-buffer macros have a typical view only. The slice's own constraints give them twice the
+# design's derate, and the top's cannot name them, so the derate is repeated here.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# Clocks at every register
+# A slice whose clock pin is left open has its registers unclocked, and those ends drop out of the
+# slack. Every slice's pin must carry a clock, and no register may go without one.
+foreach slice $slices {
+    set clock_pin [get_pins $slice/clk]
+    if {![llength [get_nets -of_objects $clock_pin]] || ![llength [get_property $clock_pin clocks]]} {
+        lappend failures "no clock at $slice/clk"
+    }
+}
+with_output_to_variable setup_check { check_setup -no_clock }
+set unclocked 0
+regexp {There are (\d+) unclocked register} $setup_check -> unclocked
+if {$unclocked > 0} {
+    lappend failures "$unclocked register clock pins without a clock"
+}
+
+# Slack
+proc worst {side args} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $paths]} { return "" }
+    lindex $paths 0
+}
+
+proc slack_of {path} {
+    if {$path eq ""} { return "none" }
+    format %.1f [get_property $path slack]
+}
+
+set setup_wns [slack_of [worst max]]
+set hold_wns [slack_of [worst min]]
+set setup_tns [format %.1f [total_negative_slack -max]]
+set hold_tns [format %.1f [total_negative_slack -min]]
+foreach side {setup hold} value [list $setup_wns $hold_wns] {
+    if {$value eq "none"} {
+        lappend failures "no $side paths"
+    } elseif {$value < 0} {
+        lappend failures "$side slack $value ps"
+    }
+}
+puts "flat: timed at [elapsed] s"
+
+# Paths across the slice edges
+# Into a slice means through one of its inputs, so a path that leaves a slice and comes back through the
+# top (gat_valid to gat_ready) counts there too.
+set slice_inputs [get_pins -of_objects [get_cells $slices] -filter "direction == input && name != clk"]
+set slice_outputs [get_pins -of_objects [get_cells $slices] -filter "direction == output"]
+set crossing_table {}
+foreach side {max min} name {setup hold} {
+    foreach way {into out_of} pins [list $slice_inputs $slice_outputs] {
+        set path [worst $side -through $pins]
+        set start [expr {$path eq "" ? "" : [get_full_name [get_property $path startpoint]]}]
+        set end [expr {$path eq "" ? "" : [get_full_name [get_property $path endpoint]]}]
+        lappend crossing_table [list $name $way [slack_of $path] $start $end]
+    }
+    report_checks -path_delay $side -through $slice_inputs -group_path_count 10 -fields {fanout capacitance slew} \
+        -digits 1 > $out/${name}_into_slices.rpt
+    report_checks -path_delay $side -through $slice_outputs -group_path_count 10 -fields {fanout capacitance slew} \
+        -digits 1 > $out/${name}_out_of_slices.rpt
+    report_checks -path_delay $side -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
+        > $out/${name}.rpt
+}
+
+# Worst paths by slice, into and out of it
+set slice_table {}
+foreach slice $slices {
+    set inputs [get_pins $slice/* -filter "direction == input && name != clk"]
+    set outputs [get_pins $slice/* -filter "direction == output"]
+    set row [list $slice]
+    foreach side {max min} {
+        lappend row [slack_of [worst $side -through $inputs]] [slack_of [worst $side -through $outputs]]
+    }
+    lappend slice_table $row
+}
+report_clock_skew > $out/clock_skew.rpt
+report_clock_skew -hold >> $out/clock_skew.rpt
+
+# Paths inside the slices
+# A path that leaves a slice and comes back through the top also runs from its registers to its
+# registers. Paths through the slices' outputs are cut to leave only those inside, so this step comes
+# after every other report.
+set_false_path -through $slice_outputs
+set registers [all_registers -cells]
+set register_names [lmap cell $registers { get_full_name $cell }]
+set index 0
+foreach slice $slices {
+    set own [lmap at [lsearch -all -glob $register_names $slice/*] { lindex $registers $at }]
+    set row [lindex $slice_table $index]
+    foreach side {max min} {
+        set path [worst $side -from $own -to $own]
+        if {$path ne "" && (![info exists inside($side)] || [get_property $path slack] < [get_property $inside($side) slack])} {
+            set inside($side) $path
+        }
+        lappend row [slack_of $path]
+    }
+    lset slice_table $index $row
+    incr index
+}
+foreach side {max min} name {setup hold} {
+    set path [expr {[info exists inside($side)] ? $inside($side) : ""}]
+    set start [expr {$path eq "" ? "" : [get_full_name [get_property $path startpoint]]}]
+    set end [expr {$path eq "" ? "" : [get_full_name [get_property $path endpoint]]}]
+    lappend crossing_table [list $name inside [slack_of $path] $start $end]
+    if {$path ne ""} {
+        report_checks -path_delay $side -through [get_property $path startpoint] -to [get_property $path endpoint] \
+            -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $out/${name}_inside_slices.rpt
+    }
+}
+
+# Results
+set summary [open $out/summary.tsv w]
+puts $summary [join [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated $unclocked [elapsed]] \t]
+close $summary
+set crossings [open $out/crossings.tsv w]
+foreach row $crossing_table {
+    puts $crossings [join $row \t]
+}
+close $crossings
+set by_slice [open $out/slices.tsv w]
+foreach row $slice_table {
+    puts $by_slice [join $row \t]
+}
+close $by_slice
+
+puts ""
+puts [format "%-6s %-3s %10s %10s %10s %10s %12s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unannotated unclocked]
+puts [format "%-6s %-3s %10s %10s %10s %10s %12s %10s" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns \
+    $unannotated $unclocked]
+puts ""
+puts "Worst paths across the slice edges and inside the slices (ps)"
+foreach row $crossing_table {
+    lassign $row name way slack start end
+    puts [format "  %-5s %-7s %8s  %s -> %s" $name $way $slack $start $end]
+}
+puts ""
+puts "By slice (ps)"
+puts [format "  %-10s %8s %8s %8s %8s %8s %8s" slice "setup into" "out of" "hold into" "out of" "setup in" "hold in"]
+foreach row $slice_table {
+    puts [format "  %-10s %8s %8s %8s %8s %8s %8s" {*}$row]
+}
+puts ""
+puts "flat: $mode $corner took [elapsed] s"
+
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "FLAT FAIL: $mode $corner: $failure"
+    }
+    exit 1
+}
+puts "FLAT PASS: $mode $corner"
