@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/dft.mk
 include tools/slice_layout.mk
 
 FLOW_HOME ?= /opt/orfs/flow
