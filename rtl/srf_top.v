@@ -323,57 +323,100 @@ srf_top_tag_table u_tag_table (
     .check_in_use(check_in_use)
 );
 
-// egress, gather at columns 1 and 3
-wire [3:0]   west_ready;
-wire         west_valid;
-wire [527:0] west_payload;
-wire         west_take;
-wire [4:0]   east_ready;
+// egress, merge points at columns 0 and 2, registers at columns 1 and 3
+wire [1:0]   column0_ready;
+wire         column0_valid;
+wire [527:0] column0_payload;
+wire [2:0]   column1_ready;
+wire         column1_valid;
+wire [527:0] column1_payload;
+wire [2:0]   column2_ready;
+wire         column2_valid;
+wire [527:0] column2_payload;
+wire [2:0]   column3_ready;
 wire         bus_valid;
 wire [527:0] bus_payload;
 wire         bus_ready;
 
-// Column 1 takes slices 0 and 4 (column 0) and 1 and 5 in equal turns.
-srf_top_gather #(
-    .SOURCES(4),
-    .SLOTS(4),
-    .MAP(12'o3120),
+// Column 0 merges slices 0 and 4 without a register.
+srf_top_wrr #(
+    .SOURCES(2),
+    .SLOTS(2),
+    .MAP(6'o10),
     .WIDTH(528)
-) u_gather_west (
+) u_gather_column0 (
     .clk(clk),
-    .scan_en(scan_en),
     .core_stage(core_stage),
     .core_live(core_live),
-    .source_valid({gat_valid[5], gat_valid[1], gat_valid[4], gat_valid[0]}),
-    .source_payload({gat_tag[80 +: 16], gat_data[2560 +: 512], gat_tag[16 +: 16], gat_data[512 +: 512], gat_tag[64 +: 16], gat_data[2048 +: 512], gat_tag[0 +: 16], gat_data[0 +: 512]}),
-    .source_ready(west_ready),
-    .out_valid(west_valid),
-    .out_payload(west_payload),
-    .out_take(west_take)
+    .source_valid({gat_valid[4], gat_valid[0]}),
+    .source_payload({gat_tag[64 +: 16], gat_data[2048 +: 512], gat_tag[0 +: 16], gat_data[0 +: 512]}),
+    .source_ready(column0_ready),
+    .out_valid(column0_valid),
+    .out_payload(column0_payload),
+    .out_ready(column1_ready[0])
 );
 
-// Column 3 takes the bus from column 1, which carries four slices and so has
-// four slots in eight, and slices 2 and 6 (column 2) and 3 and 7.
+// Column 1 gives the column 0 bus two slots in four, for its two slices.
 srf_top_gather #(
-    .SOURCES(5),
-    .SLOTS(8),
-    .MAP(24'o40302010),
+    .SOURCES(3),
+    .SLOTS(4),
+    .MAP(12'o2010),
     .WIDTH(528)
-) u_gather_east (
+) u_gather_column1 (
     .clk(clk),
     .scan_en(scan_en),
     .core_stage(core_stage),
     .core_live(core_live),
-    .source_valid({gat_valid[7], gat_valid[3], gat_valid[6], gat_valid[2], west_valid}),
-    .source_payload({gat_tag[112 +: 16], gat_data[3584 +: 512], gat_tag[48 +: 16], gat_data[1536 +: 512], gat_tag[96 +: 16], gat_data[3072 +: 512], gat_tag[32 +: 16], gat_data[1024 +: 512], west_payload}),
-    .source_ready(east_ready),
+    .source_valid({gat_valid[5], gat_valid[1], column0_valid}),
+    .source_payload({gat_tag[80 +: 16], gat_data[2560 +: 512], gat_tag[16 +: 16], gat_data[512 +: 512], column0_payload}),
+    .source_ready(column1_ready),
+    .out_valid(column1_valid),
+    .out_payload(column1_payload),
+    .out_take(column2_ready[0])
+);
+
+// Column 2 merges the column 1 register, four slots in six, with slices 2
+// and 6, without a register. Keep the slot orders of columns 2 and 3 as they
+// are. With others, a burst of hits across the slices in order can make a
+// line wait at both merges, and its slice then holds its next hit past the
+// latency limit.
+srf_top_wrr #(
+    .SOURCES(3),
+    .SLOTS(6),
+    .MAP(18'o102000),
+    .WIDTH(528)
+) u_gather_column2 (
+    .clk(clk),
+    .core_stage(core_stage),
+    .core_live(core_live),
+    .source_valid({gat_valid[6], gat_valid[2], column1_valid}),
+    .source_payload({gat_tag[96 +: 16], gat_data[3072 +: 512], gat_tag[32 +: 16], gat_data[1024 +: 512], column1_payload}),
+    .source_ready(column2_ready),
+    .out_valid(column2_valid),
+    .out_payload(column2_payload),
+    .out_ready(column3_ready[0])
+);
+
+// Column 3 gives the column 2 bus six slots in eight.
+srf_top_gather #(
+    .SOURCES(3),
+    .SLOTS(8),
+    .MAP(24'o12000000),
+    .WIDTH(528)
+) u_gather_column3 (
+    .clk(clk),
+    .scan_en(scan_en),
+    .core_stage(core_stage),
+    .core_live(core_live),
+    .source_valid({gat_valid[7], gat_valid[3], column2_valid}),
+    .source_payload({gat_tag[112 +: 16], gat_data[3584 +: 512], gat_tag[48 +: 16], gat_data[1536 +: 512], column2_payload}),
+    .source_ready(column3_ready),
     .out_valid(bus_valid),
     .out_payload(bus_payload),
     .out_take(bus_ready)
 );
 
-assign west_take = east_ready[0];
-assign gat_ready = {east_ready[4], east_ready[2], west_ready[3], west_ready[1], east_ready[3], east_ready[1], west_ready[2], west_ready[0]};
+assign gat_ready = {column3_ready[2], column2_ready[2], column1_ready[2], column0_ready[1], column3_ready[1], column2_ready[1], column1_ready[1], column0_ready[0]};
 
 // east stage and DRS register
 wire evt_return_drop;

@@ -1,5 +1,5 @@
-// Merge point and register stage of the egress bus.
-// The stage takes one source a cycle by weighted round robin into its main
+// Register stage of the gather bus.
+// The stage takes one line a cycle from its merge point into its main
 // register. Its ready is the empty skid register, so a stall from downstream
 // reaches this stage one cycle later and the line in flight waits in the skid.
 module srf_top_gather #(
@@ -32,35 +32,27 @@ reg [WIDTH-1:0] skid_payload;
 
 wire in_ready = run & ~skid_valid;
 
-// arbitration
-wire [SOURCES-1:0] grant;
-wire               found;
-wire               accept = in_ready & found;
+// merge
+wire             merged_valid;
+wire [WIDTH-1:0] merged;
+wire             accept = in_ready & merged_valid;
 
 srf_top_wrr #(
     .SOURCES(SOURCES),
     .SLOTS(SLOTS),
-    .MAP(MAP)
-) u_wrr (
+    .MAP(MAP),
+    .WIDTH(WIDTH)
+) u_merge (
     .clk(clk),
-    .run(run),
-    .request(source_valid),
-    .advance(accept),
-    .grant(grant),
-    .found(found)
+    .core_stage(core_stage),
+    .core_live(core_live),
+    .source_valid(source_valid),
+    .source_payload(source_payload),
+    .source_ready(source_ready),
+    .out_valid(merged_valid),
+    .out_payload(merged),
+    .out_ready(in_ready)
 );
-
-assign source_ready = grant & {SOURCES{in_ready}};
-
-// merge
-reg [WIDTH-1:0] merged;
-integer         k;
-
-always @* begin
-    merged = {WIDTH{1'b0}};
-    for (k = 0; k < SOURCES; k = k + 1)
-        merged = merged | ({WIDTH{grant[k]}} & source_payload[WIDTH*k +: WIDTH]);
-end
 
 // main and skid registers
 wire main_free = ~out_valid | out_take;
