@@ -1,0 +1,32 @@
+# Layout steps of the top that need laypnr's own options, sourced by flow/srf_top/*.tcl
+
+# Clock tree with a bound on skew: $skew in ps, the rest clock_tree_synthesis's options
+# Without the bound laypnr's tree builder spends skew on timing (219 ps at a trial on the top).
+proc bounded_clock_tree {skew args} {
+    clock_tree_synthesis {*}$args -max_skew $skew
+}
+
+# Markers that detailed routing left, mended in place; returns the count that remains
+proc mend_route {} {
+    finish_route
+}
+
+# Opens, dead ends and rings of the routed metal; returns the fault count
+proc wiring_faults {} {
+    check_wiring
+}
+
+# Repairs that answer to the limits and the clocks alone
+# laypnr's repairs also buffer nets into and over hardened blocks against crosstalk, which no limit of
+# this design asks for. On the top's first global route that took 32,662 buffers and left 2,152 tracks
+# of overflow.
+proc limits_only_repair {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# Hold repair of the ends that miss the margin, and of no others
+# By default laypnr's hold repair also pads ends that meet the margin narrowly: on the top's global
+# routes four failing ends took 4,519 buffers.
+proc repair_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
