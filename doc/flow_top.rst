@@ -7,19 +7,30 @@ spine between the rows. The slices are hard macros to the top. The top
 reads the slice's own abstract and timing views once ``make slice-views`` has
 written them, and until then an abstract and a timing view that
 ``flow/srf_top/slice_estimate.tcl`` writes from the slice's port list. The
-slice's views are still written from its placed layout, before its clock tree,
-so every timing figure below is an estimate.
+slice's views are now written from its routed layout, with its clock tree and
+extracted wires, and its GDS is merged into the top's.
 
 The flow is a set of Tcl scripts in ``flow/srf_top/`` run by make
 (``flow/srf_top/top.mk``). Each stage is a session of the layout tool that
 reads the last stage's database and writes its own, with a DEF beside it.
-The tool commands stand in ``tools/`` (:doc:`flow`).
+The tool commands, and the few steps that need the layout tool's own
+options, stand in ``tools/`` (:doc:`flow`, ``tools/top_layout.tcl``).
+
+The top takes the slice's views and GDS as they stand in
+``build/srf_slice/views`` and ``build/srf_slice/final`` and never builds them,
+so a top run cannot start the slice's flow. A stamp of their contents
+restarts the top from synthesis when the views change, and the GDS merge when
+the slice's GDS changes. Runs of the top are named by ``TOP_RUN`` (for
+example ``make TOP_RUN=top-7 top-final``), which leaves the slice's ``RUN``
+alone.
 
 .. figure:: figures/srf_top_placed.png
    :width: 100%
 
-   The placed top, drawn by ``make top-picture``. The south row is slices 0
-   to 3, the north row slices 4 to 7, and the top's cells fill the spine.
+   The placed top of run ``top-8``, drawn by ``make top-picture`` with the
+   placement density (bright is dense). The south row is slices 0 to 3, the
+   north row slices 4 to 7, and the top's cells lie in the spine, most of them
+   in its east half.
 
 Outline
 -------
@@ -162,6 +173,15 @@ ordered nearest first from its scan input. No chain ends on the first stage of
 a reset synchronizer (``u_reset.core_sync[0]``, ``u_reset.ctl_sync[0]``). The
 scan flop has only an inverted output, so the chains invert.
 
+Once the clock tree is built, ``flow/srf_top/scan_reorder.tcl`` orders each
+chain again by the leaf of the tree that clocks its flops. A chain keeps its
+flops and its ports, the leaves follow one another nearest first from the scan
+input, and so do the flops of each leaf, so most hops share their whole clock
+path and need no hold buffer. Each scan input is then wired straight from the
+last flop's output, and repeaters that served only the old hops are removed.
+In run ``top-8`` the reorder cut the hops between two leaves from 7,639 to
+1,564, and the tree step added 2,759 hold buffers, against 4,684 in ``top-7``.
+
 .. list-table::
    :header-rows: 1
 
@@ -170,7 +190,7 @@ scan flop has only an inverted output, so the chains invert.
      - Flops
    * - 32 core chains
      - ``scan_in[191:160]`` to ``scan_out[191:160]``
-     - 376 each (the last 356)
+     - 376 each (the last 370)
    * - 2 control chains
      - ``scan_in[193:192]`` to ``scan_out[193:192]``
      - 284 and 283
@@ -198,20 +218,164 @@ Stages
    * - ``top-route-check``
      - ``route_check.tcl``
      - ``3_5_groute``, congestion report, nets across the spine
+   * - ``top-cts``
+     - ``cts.tcl``, ``scan_reorder.tcl``
+     - ``4_1_tree.def`` (the tree alone), ``4_1_cts``
+   * - ``top-groute``
+     - ``route.tcl`` (global)
+     - ``5_1_grt``, its guides, congestion and antenna reports
+   * - ``top-route``
+     - ``route.tcl`` (detail), ``fill.tcl``
+     - ``5_2_route``, ``5_3_fill`` with its netlist and SPEF
+   * - ``top-eco``
+     - ``eco.tcl``
+     - ``6_1_eco``, a repair round on extracted wires
+   * - ``top-final``
+     - ``gds.py``
+     - ``build/srf_top/final/srf_top.def``, ``.v`` and ``.gds``
    * - ``top-picture``
      - ``picture.tcl``
-     - ``doc/figures/srf_top_placed.png``
+     - ``doc/figures/srf_top_placed.png``, ``srf_top_routed.png``
+
+``top-final`` takes ``5_3_fill`` unless ``TOP_LAST=6_1_eco`` names the repair
+round. Every stage writes its reports beside its database: slack in each mode
+and corner, the limits that fail, and the worst 20 setup and hold paths
+(``STAGE_setup.rpt``, ``STAGE_hold.rpt``).
 
 Placement runs global placement twice (before and after stitching), then
 buffers the ports, repairs slew, capacitance, fanout and setup, and legalizes.
 The flow leaves ``scan_en`` free, so that repair gives it a buffer tree, and
-passes its own paths by, because they belong to the shift mode.
+passes its own paths by, because they belong to the shift mode. The tree has
+791 buffers over 12,763 loads, with a fanout of 43 at most.
+
+Every stage from the floorplan on has the layout tool's repairs answer to the
+limits and the clocks alone. By default the tool also buffers nets into and
+over hardened blocks against crosstalk, which no limit of this design asks
+for. On the first routed run that took 32,662 buffers at global route and
+overflowed by 2,152 tracks, and at placement it cost about 10,000 cells
+(``runs/top-6-first-tree.rst``).
+
+Timing from the clock tree on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement times the functional mode at the slow corner. From the clock tree
+on, every stage reads both constraint files (``func`` and ``shift``) at the
+slow and the fast corner, four scenes in all, with the slice's SS and FF
+views, and repairs setup and hold over all four. These stages set
+``::clock_tree_built`` before the constraints are read, so the port budgets
+count from a register at the mean clock arrival.
+
+Hold repair mends only the ends that miss its margin of 2 ps. A larger margin,
+or the tool's default padding of ends that meet narrowly, put a buffer on most
+scan hops between two leaves of the tree, and most of those lie in the
+crowded east half of the spine.
+
+Clock tree
+----------
+
+``cts.tcl`` builds one tree from ``clk``, which enters on M7 at the south
+middle, to every slice's ``clk`` pin and every register and clock gate of the
+top. The tree uses LVT buffers from ``BUFx4`` to ``BUFx24``, with a
+``BUFx24`` at the root, and its skew among the registers is bounded at 50 ps,
+because the layout tool otherwise spends skew on timing. The slices are sinks
+of the same tree, and the tree builder clocks each slice's pin early by the
+insertion delay that its timing view gives, so that the slice's own registers
+land near the top's.
+
+``ctl_clk`` stays a generated clock at the output of the divider's clock gate
+(``u_clock``). It takes its source latency from the propagated core tree up to
+that gate, and no latency is set by hand.
+
+The figures below are from run ``top-8`` on extracted wires after the repair
+round, with the slice's views from its routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS
+     - FF
+   * - mean clock arrival at the top's registers (``core_clk``)
+     - 389.6 ps
+     - 244.2 ps
+   * - arrival at the slices' ``clk`` pins, early to late
+     - 189 to 227 ps
+     - 123 to 149 ps
+   * - the slice's own insertion delay, by its view
+     - 187 to 234 ps
+     - 115 to 152 ps
+   * - ``ctl_clk`` source latency at the divider's gate
+     - 283 to 325 ps
+     -
+   * - ``ctl_clk`` latency at its registers
+     - 353 to 418 ps
+     -
+
+A slice's registers are clocked at the pin's arrival plus its insertion, about
+400 ps at SS, within about 20 ps of the top's mean. The tree has 646 buffers.
+The tree builder reports 23 ps of skew among the top's registers, and the
+timer, with the derates, 92 ps.
+
+The tree costs hold buffers at the ports. The input and output budgets have a
+minimum of 0 ps against the mean arrival, and with the derates of 5% each way
+an input that goes through one buffer to a register misses hold by about
+55 ps at SS. Of the 2,832 hold buffers in the final layout of run ``top-8``,
+2,585 serve the inputs ``bret_data`` and ``m2s_req``.
+
+Routing
+-------
+
+``route.tcl`` routes signals on M2 to M7. M8 and M9 carry the supply grid and
+the bumps alone, and clock nets use M4 to M7. Global routing keeps a quarter of
+every layer for the detailed router, as at placement, and then repairs setup,
+hold and the limits on the global routes, places the new cells and routes
+their nets again. The ASAP7 technology LEF gives no antenna rules, so the
+antenna check finds nothing. Detailed routing runs until no marker is left,
+and the tool's own repair mends what remains.
+
+``fill.tcl`` fills every row with ``FILLER`` and ``FILLERxp5`` cells of the
+row's Vt, writes the database, DEF and netlist, and only then extracts the
+wires, because extraction drops the router's patches. Decap cells are left
+out, since after routing they can break the spacing to wires.
+
+``eco.tcl`` is one repair round on the routed top. It reads the flow's own
+extraction, or a sign-off run's SPEF files with ``TOP_ECO_SPEF`` set to that
+run's parasitics folder, removes the fillers, repairs setup, hold and the
+limits, and routes the changed nets again from what is left of their wires.
+
+.. figure:: figures/srf_top_routed.png
+   :width: 100%
+
+   The routed top of run ``top-8``, drawn by ``make top-picture``. Most of the
+   spine's wiring shows as M7 (pink), which lies on top. The south pins run up
+   M7 over slices 1 and 2, where the slices leave M7 free.
+
+GDS
+---
+
+``gds.py`` streams the final DEF with KLayout, by the platform's technology
+file and layer map, and takes each cell's layout from the kit's GDS and the
+slices' from ``build/srf_slice/final/srf_slice.gds``. LEF and GDS files are
+named in full, because the reader takes relative names from the DEF's folder
+and a file missed so costs the vias or a cell's layout with no more than a
+warning. Pins are on datatype 251 and their labels on datatype 2, as the
+platform's layer map puts them. Datatype 16 is a device layer of the ASAP7
+cells, so the copy of pin shapes from datatype 16 to 20, which a sky130
+partition needs, must not be made here.
+
+``fakeram7_128x64`` inside the slice has no layout in the kit and stays an
+empty cell, which sign-off takes as a black box. Until the slice has its own
+GDS, ``srf_slice`` is an empty cell too, and the top's GDS is incomplete.
 
 Results at placement
 --------------------
 
-The figures are from run ``top-5`` (``runs/runs.rst``), at the slow corner
-with ideal clocks and the slice's views from its placed layout.
+The figures in the first table are from run ``top-5`` (``runs/runs.rst``), at
+the slow corner with ideal clocks and the slice's views from its placed
+layout. Run ``top-7`` placed with the slice's routed views and with the
+repairs held to the limits: +66.8 ps, 48,737 cells besides the taps, and a
+timing-driven growth of 17% in place of 41%.
 
 .. list-table::
    :header-rows: 1
@@ -265,10 +429,81 @@ slices of columns 0 and 3, whose lines run to merge stages away from their
 column. The return bus takes 3,800, the DRS stage 2,000, ``scan_en`` 1,300 and
 the scan inputs of the slices 800.
 
+Results after routing
+---------------------
+
+The figures are from run ``top-8``, on the RTL with the gather merge at column
+2 and with the chains reordered by leaf. Setup is at SS and hold at FF, each
+the worst of the two modes. The routed figures are on the flow's own
+extraction by the platform's rules, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+     - Overflow
+     - Router markers
+     - Cells, taps apart
+   * - placed (ideal clocks)
+     - +51.6
+     - +17.4
+     -
+     -
+     - 48,945
+   * - clock tree, repaired
+     - +36.1
+     - +2.4
+     -
+     -
+     - 51,565
+   * - global route, repaired
+     - +48.5
+     - +2.4
+     - 216
+     -
+     - 51,670
+   * - detailed route
+     - +48.4
+     - +2.4
+     -
+     - 0
+     - 51,670
+   * - filled, extracted
+     - +73.8
+     - -0.9
+     -
+     - 0
+     - 51,670
+   * - repair round, extracted
+     - +73.8
+     - +2.7
+     -
+     - 0
+     - 51,675
+
+Times are in ps and overflow in tracks. The overflow is counted against the
+router's capacity less its 25% reserve. Every edge over it still has free
+tracks, and the router rates its tightest place, at (468.5, 128.8) µm, at
+100% of what detailed routing can fill. The overflow lies between x = 400 and
+425 µm, at the channel between columns 2 and 3, and between x = 475 and
+500 µm, where the tag table, the east gather stage and the DRS stage meet.
+2,784 nets cross x = 412.7 µm and 2,828 cross x = 481.5 µm. Detailed routing
+laid 1,624,261 µm of wire and 711,377 vias, ended with no marker after five
+passes, and took 29 s on six threads.
+
 Open items
 ----------
 
-The clock tree, routing and the ECO scripts are not written yet. The slice's
-views come from its placed layout and have no typical corner yet, so timing
-into and out of the slices changes with its clock tree. The drop figure above
-is an estimate, and the sign-off drop analysis has not been run.
+Sign-off's timing checks (slack, electrical and clocks) pass on run
+``top-8``, with +76.6 ps of setup at SS and +0.5 ps of hold at FF, on a scan
+hop between two clock gates (``runs/top-8-leaf-chains.rst``). A repair round
+on sign-off's own SPEF would widen that hold margin and has not been run.
+
+Global route overflows the router's reserve by 216 tracks between columns 2
+and 3 and at the east end. The RTL with a merge point at column 2 left the
+nets across x = 412.7 µm at 2,784, against 2,792 before it. The drop analysis
+on the routed grid and KLayout's DRC and LVS of the merged GDS have not been
+run, and the drop figure above is from the placed top.

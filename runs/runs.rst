@@ -2,9 +2,11 @@ Runs
 ====
 
 Every decisive run of the flow, with a record of its own. Times are in ps at
-the slow corner. Runs top-1 to top-4 used the estimated slice views and top-5
-the slice's views from its placed layout, so all figures are estimates. Area
-is the design area that the placer reports, slices included.
+the slow corner, except hold behind a built clock tree, which is the worst
+corner's (the fast one). Runs top-1 to top-4 used the
+estimated slice views and top-5 the slice's views from its placed layout, so
+their figures are estimates. Figures of a run that reached sign-off are
+sign-off's. Area is the design area that the placer reports, slices included.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +60,30 @@ is the design area that the placer reports, slices included.
      - 267
      - not routed
      - 94,979
+   * - :doc:`top-6-first-tree`
+     - global route
+     - +28.3
+     - 0
+     - +9.1
+     - 2,152
+     - not routed
+     - 97,847
+   * - :doc:`top-7-routed-slice`
+     - GDS
+     - +61.1
+     - 0
+     - +2.1
+     - 640
+     - 0 router markers
+     - 94,263
+   * - :doc:`top-8-leaf-chains`
+     - GDS, sign-off timing
+     - +76.6
+     - 0
+     - +0.5
+     - 216
+     - 0 router markers
+     - 94,069
    * - :doc:`slice-1-first-place`
      - placement
      - +133.8
@@ -82,3 +108,11 @@ is the design area that the placer reports, slices included.
      - 1,940
      - not routed
      - 5,465
+   * - :doc:`slice-4-routed`
+     - sign-off
+     - +67.7
+     - 0
+     - +11.0
+     - 4
+     - 0
+     - 5,778

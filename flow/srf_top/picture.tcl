@@ -8,7 +8,10 @@ read_lef $::env(TOP_SLICE_LEF)
 read_def $::env(TOP_PICTURE_DEF)
 
 # Cells and slices over the signal layers, with the supply nets left out
-save_image -width 900 \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Misc/Instances/Pin Names} false} \
-    $::env(TOP_PICTURE_PNG)
+# At 900 pixels a cell is smaller than a pixel, so the placed top is drawn with its placement density.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Misc/Instances/Pin Names} false}]
+if {[info exists ::env(TOP_PICTURE_HEAT)] && $::env(TOP_PICTURE_HEAT) ne ""} {
+    lappend options -display_option [list "Heat Maps/$::env(TOP_PICTURE_HEAT)" true]
+}
+save_image -width 900 {*}$options $::env(TOP_PICTURE_PNG)

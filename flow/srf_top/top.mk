@@ -1,29 +1,52 @@
-# srf_top: synthesis, floorplan, power grid and placement of the top over the eight slices
+# srf_top: synthesis, floorplan, power grid, placement, clock tree, routing and GDS of the top over the eight slices
 
-TOP := build/srf_top/$(RUN)
+# The top's runs have a name of their own, so that naming one never starts a run of the slice's flow.
+TOP_RUN ?= $(RUN)
+TOP := build/srf_top/$(TOP_RUN)
 TOP_FLOW := flow/srf_top
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_RTL := $(filter-out $(srf_slice_FILES),$(wildcard rtl/*.v)) rtl/srf_slice.v rtl/srf_clock_gate.v
 TOP_SDC := constraints/srf_top_func.sdc
+TOP_SHIFT_SDC := constraints/srf_top_shift.sdc
 TOP_NETLIST := build/srf_top/synth/srf_top.v
+TOP_FINAL := build/srf_top/final
 
 # Slice views, the slice's own where they exist, else an estimate from its port list
+# The top takes the slice's views as they stand and never builds them, so that a top run cannot start the
+# slice's flow. A stamp of their contents restarts the top from synthesis when they change.
 TOP_SLICE_VIEWS := build/srf_slice/views
 ifneq ($(wildcard $(TOP_SLICE_VIEWS)/srf_slice.lef),)
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/srf_slice.lef
 TOP_SLICE_LIB := $(TOP_SLICE_VIEWS)/srf_slice_SS.lib
+TOP_SLICE_LIB_FF := $(TOP_SLICE_VIEWS)/srf_slice_FF.lib
+TOP_SLICE_MADE :=
 else
 TOP_SLICE_LEF := build/srf_top/slice_estimate/srf_slice.lef
 TOP_SLICE_LIB := build/srf_top/slice_estimate/srf_slice.lib
+TOP_SLICE_LIB_FF :=
+TOP_SLICE_MADE := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 endif
 TOP_SLICE_WIDTH := 125.064
 TOP_SLICE_HEIGHT := 85.59
+TOP_SLICE_GDS := build/srf_slice/final/srf_slice.gds
+TOP_SLICE_STAMP := build/srf_top/slice_views.md5
+TOP_SLICE_GDS_STAMP := build/srf_top/slice_gds.md5
 
 build/srf_top/slice_estimate/srf_slice.lef build/srf_top/slice_estimate/srf_slice.lib &: rtl/srf_slice.v $(TOP_FLOW)/slice_estimate.tcl
 	tclsh $(TOP_FLOW)/slice_estimate.tcl rtl/srf_slice.v $(TOP_SLICE_WIDTH) $(TOP_SLICE_HEIGHT) $(@D)
 
+$(TOP_SLICE_STAMP): $(TOP_SLICE_MADE) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_SLICE_GDS_STAMP): FORCE
+	@mkdir -p $(@D)
+	@md5sum $(wildcard $(TOP_SLICE_GDS)) /dev/null > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis, with the slices as black boxes behind their timing view
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(SS_LIBS) tools/synth.tcl
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_STAMP) $(SS_LIBS) tools/synth.tcl
 	mkdir -p $(@D)
 	SYNTH_TOP=srf_top \
 	SYNTH_FILES="$(TOP_RTL)" \
@@ -37,35 +60,83 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) $(SS_LIBS) tools/synth.tc
 	$(synthesize) 2>&1 | tee $(@D)/synth.log
 
 # Layout stages, each a session of its own that writes STAGE.odb and STAGE.def
+# Placement times the functional mode at the slow corner. From the clock tree on, every stage times both
+# modes at the slow and the fast corner, with the tree built.
 TOP_ENV = TOP_FLOW=$(CURDIR)/$(TOP_FLOW) TOP_OUT=$(CURDIR)/$(TOP) TOP_PLATFORM=$(PLATFORM_DIR) \
     TOP_LIBS="$(abspath $(SS_LIBS))" TOP_SDC=$(CURDIR)/$(TOP_SDC) \
-    TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) TOP_SLICE_LIB=$(abspath $(TOP_SLICE_LIB))
-TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+    TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) TOP_SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
+    TOP_TOOLS=$(CURDIR)/tools/top_layout.tcl
+TOP_SCENE_ENV = TOP_CORNERS="SS FF" TOP_LIBS_FF="$(abspath $(FF_LIBS))" \
+    TOP_SLICE_LIB_FF=$(abspath $(TOP_SLICE_LIB_FF)) TOP_SHIFT_SDC=$(CURDIR)/$(TOP_SHIFT_SDC)
+TOP_COMMON := $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_SLICE_STAMP) tools/top_layout.tcl
+TOP_SCENE_COMMON := $(TOP_COMMON) $(TOP_SHIFT_SDC) $(FF_LIBS)
+
+$(TOP)/%.odb: THREADS := $(TOP_THREADS)
 
 # $(call top_stage,STAGE,INPUT,SCRIPT,ENVIRONMENT)
 define top_stage
-$(TOP)/$(1).odb: $(2) $(3) $(TOP_COMMON)
+$(TOP)/$(1).odb: $(2) $(3)
 	mkdir -p $(TOP)
-	env $(TOP_ENV) $(4) $(PNR) -no_splash -exit -threads $(TOP_THREADS) -log $(TOP)/$(1).log $(3) > /dev/null \
+	env $(TOP_ENV) $(4) $$(call pnr_session,$(TOP)/$(1).log,$(3)) > /dev/null \
 	    || { tail -n 20 $(TOP)/$(1).log; exit 1; }
 	@tail -n 3 $(TOP)/$(1).log
+
+$(TOP)/$(1).def: $(TOP)/$(1).odb ;
 endef
 
-$(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST) $(TOP_FLOW)/scan_replace.tcl,$(TOP_FLOW)/floorplan.tcl,TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST)))
-$(eval $(call top_stage,2_3_pdn,$(TOP)/2_1_floorplan.odb,$(TOP_FLOW)/pdn.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_1_floorplan.odb))
-$(eval $(call top_stage,3_4_placed,$(TOP)/2_3_pdn.odb $(TOP_FLOW)/scan_stitch.tcl,$(TOP_FLOW)/place.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_3_pdn.odb))
-$(eval $(call top_stage,3_5_groute,$(TOP)/3_4_placed.odb,$(TOP_FLOW)/route_check.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb))
+$(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST) $(TOP_FLOW)/scan_replace.tcl $(TOP_COMMON),$(TOP_FLOW)/floorplan.tcl,TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST)))
+$(eval $(call top_stage,2_3_pdn,$(TOP)/2_1_floorplan.odb $(TOP_COMMON),$(TOP_FLOW)/pdn.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_1_floorplan.odb))
+$(eval $(call top_stage,3_4_placed,$(TOP)/2_3_pdn.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON),$(TOP_FLOW)/place.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_3_pdn.odb))
+$(eval $(call top_stage,3_5_groute,$(TOP)/3_4_placed.odb $(TOP_FLOW)/spine_crossings.tcl $(TOP_COMMON),$(TOP_FLOW)/route_check.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb $(TOP_FLOW)/scan_reorder.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/cts.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb $(TOP_SCENE_ENV)))
+$(eval $(call top_stage,5_1_grt,$(TOP)/4_1_cts.odb $(TOP_FLOW)/spine_crossings.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/4_1_cts.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=global))
+$(eval $(call top_stage,5_2_route,$(TOP)/5_1_grt.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_1_grt.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=detail))
+$(eval $(call top_stage,5_3_fill,$(TOP)/5_2_route.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/fill.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_2_route.odb $(TOP_SCENE_ENV) TOP_TREE=1))
 
-# Picture of the placed top, drawn by OpenROAD's viewer without a display
-doc/figures/srf_top_placed.png: $(TOP)/3_4_placed.odb $(TOP_FLOW)/picture.tcl
-	mkdir -p $(@D)
+# Repair round on the routed top, on this flow's extraction or on a sign-off run's (TOP_ECO_SPEF, the
+# run's parasitics folder)
+TOP_ECO_SPEF ?=
+$(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_3_fill.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ECO_SPEF=$(TOP_ECO_SPEF)))
+
+# Final views for sign-off: DEF, netlist and GDS, from the filled layout or, with TOP_LAST=6_1_eco, from
+# the repair round
+# The GDS holds the slices as they stand in the slice's GDS, and as empty cells until that exists.
+TOP_LAST ?= 5_3_fill
+
+$(TOP_FINAL)/srf_top.def $(TOP_FINAL)/srf_top.v &: $(TOP)/$(TOP_LAST).odb
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP)/$(TOP_LAST).def $(TOP_FINAL)/srf_top.def
+	cp $(TOP)/$(TOP_LAST).v $(TOP_FINAL)/srf_top.v
+
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
+
+$(TOP_FINAL)/srf_top.gds: $(TOP_FINAL)/srf_top.def $(TOP_FLOW)/gds.py $(TOP_SLICE_GDS_STAMP)
+	python3 $(TOP_FLOW)/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(abspath $(TOP_LEFS)) --gds $(TOP_CELL_GDS) $(wildcard $(TOP_SLICE_GDS)) \
+	    --out $@ 2>&1 | tee $(TOP_FINAL)/gds.log
+
+# Pictures, drawn by OpenROAD's viewer without a display
+# $(call top_picture,PNG,DEF,HEAT_MAP)
+define top_picture
+$(1): $(2) $(TOP_FLOW)/picture.tcl
+	mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen TOP_PLATFORM=$(PLATFORM_DIR) TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
-	    TOP_PICTURE_DEF=$(CURDIR)/$(TOP)/3_4_placed.def TOP_PICTURE_PNG=$(CURDIR)/$@ \
+	    TOP_PICTURE_DEF=$(CURDIR)/$(2) TOP_PICTURE_PNG=$(CURDIR)/$$@ TOP_PICTURE_HEAT="$(3)" \
 	    openroad -no_splash -exit -no_init -log $(TOP)/picture.log $(TOP_FLOW)/picture.tcl > /dev/null
+endef
+$(eval $(call top_picture,doc/figures/srf_top_placed.png,$(TOP)/3_4_placed.def,Placement Density))
+$(eval $(call top_picture,doc/figures/srf_top_routed.png,$(TOP)/$(TOP_LAST).def,))
 
-.PHONY: top-synth top-floorplan top-place top-route-check top-picture
+.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-groute top-route top-eco top-final top-picture
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place: $(TOP)/3_4_placed.odb
 top-route-check: $(TOP)/3_5_groute.odb
-top-picture: doc/figures/srf_top_placed.png
+top-cts: $(TOP)/4_1_cts.odb
+top-groute: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_3_fill.odb
+top-eco: $(TOP)/6_1_eco.odb
+top-final: $(TOP_FINAL)/srf_top.def $(TOP_FINAL)/srf_top.gds
+top-picture: doc/figures/srf_top_placed.png doc/figures/srf_top_routed.png
