@@ -1,8 +1,8 @@
 # Flat timing of the top with its routed slices, one layout session for each mode and corner
 
 # Inputs: a routed run of the top, the routed slice, and the slice's extraction from its sign-off run
-FLAT_TOP_RUN ?= top-8
-FLAT_TOP_STAGE ?= 6_1_eco
+FLAT_TOP_RUN ?= $(TOP_RUN)
+FLAT_TOP_STAGE ?= $(TOP_LAST)
 FLAT_TOP_NETLIST ?= build/srf_top/$(FLAT_TOP_RUN)/$(FLAT_TOP_STAGE).v
 FLAT_TOP_SPEF ?= build/srf_top/$(FLAT_TOP_RUN)/$(FLAT_TOP_STAGE).spef
 FLAT_SLICE_NETLIST ?= build/srf_slice/final/srf_slice.v
