@@ -18,7 +18,7 @@ RUN ?= base
 export PLATFORM_DIR KIT_LIB_DIR THREADS
 
 .PHONY: all
-all: slice-checks slice-views top-place top-route-check
+all: slice-checks slice-final top-final top-picture
 
 # Kit libraries
 # Cell views by Vt and corner. The kit ships most of them gzipped, and every tool reads the plain copies
@@ -295,3 +295,12 @@ clean-slice:
 .PHONY: model
 model:
 	$(MAKE) -C model all
+
+# Sign-off of both levels from a clean checkout: the layouts, the sign-off command on the slice and then
+# the top, and the project's own checks. SIGNOFF FAIL stops it; SIGNOFF OPEN (misses all listed in
+# signoff/pending) goes on.
+.PHONY: signoff
+signoff: all
+	signoff run signoff/srf_slice.toml
+	signoff run signoff/srf_top.toml
+	$(MAKE) own-checks own-checks-fault flat-timing xcheck xcheck-fault tests
