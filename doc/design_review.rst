@@ -8,8 +8,10 @@ they could show with a failing case (DR-1 to DR-10). The plan was fixed, and
 a second reading of the fixed plan found the cases R2-1 to R2-5. The fixes
 are written into :doc:`spec` and :doc:`interface`.
 
-The bench runs named below are those of :doc:`verification`. None of the
-covering runs has been run yet.
+The bench runs named below are those of :doc:`verification`. Results are
+from the bench on the RTL through the sign-off command, the slice's whole
+sign-off run (which also runs the bench on the slice's synthesized and
+final netlists), the protocol models, and the top's run top-8.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ covering runs has been run yet.
        promoted to demand priority.
      - ``cancel`` (each of the three causes against a waiting read),
        both protocol models
-     - not yet run
+     - passes, bench and both models
    * - DR-2
      - The throttle rises. A slice withdraws its queued lookup and frees
        entry 7 while the arbiter, which has not yet seen the throttle,
@@ -45,7 +47,7 @@ covering runs has been run yet.
        acknowledgement, issued or withdrawn, and the slice frees the entry
        only on it.
      - ``throttle`` (throttle toggled under load), both protocol models
-     - not yet run
+     - passes, bench and both models
    * - DR-3
      - The DRS register loads at E8, so the handshake is at E9 and a hit
        takes 9 cycles, not 8. With a fixed four-cycle SRAM frame a lone read
@@ -56,7 +58,7 @@ covering runs has been run yet.
        scheduler gives a read the next two SRAM cycles when no write beat is
        under way. Two spare cycles are kept, not three.
      - ``hits`` (every frame phase) on the RTL and the final netlists
-     - not yet run
+     - passes, worst 11 cycles (10 in the workload), also on the slice's final netlist
    * - DR-4
      - A MemInv for line X arrives, and the host's write goes to the backend
        on the write channel. A later hint for X issues a lookup that the
@@ -67,7 +69,7 @@ covering runs has been run yet.
        before the write completes to the host.
      - ``invalidate`` (backend model orders the write before the notice),
        message model
-     - not yet run
+     - passes, bench and message model
    * - DR-5
      - A 512-byte stride sends every hint to slice 0. Its fill buffer fills,
        the head of the return path waits for a fill credit, and demand
@@ -78,7 +80,7 @@ covering runs has been run yet.
        busy. The arbiter issues at most one speculative request every four
        cycles to each slice, its fill rate.
      - ``stride`` (return-port rate printed)
-     - not yet run
+     - passes, 0.808 return lines a cycle during the stride
    * - DR-6
      - Demand reads alone at one line a cycle with a 100 ns backend round
        trip need about 86 tags in flight, and the table had 64.
@@ -86,7 +88,7 @@ covering runs has been run yet.
      - Demand tag table of 128 entries, enough for a round trip of 120
        cycles. Index in ID bits 6:0.
      - ``demand`` (demand-only traffic at the bench's backend latency)
-     - not yet run
+     - passes
    * - DR-7
      - The divider has no reset. In four-state simulation the toggle
        register stays unknown, so ``ctl_clk`` and ``ctl_phase`` are unknown
@@ -95,7 +97,7 @@ covering runs has been run yet.
      - The divider is cleared while both resets are low, with its gate held
        open meanwhile. Power-up asserts both resets.
      - four-state reset simulation, ``core_reset``, ``ctl_reset``
-     - not yet run
+     - passes, and the check fails on a divider without its reset
    * - DR-8
      - The AXI4-Lite budgets on ``ctl_clk`` start after the divider's clock
        gate, while the master aligns to ``ctl_phase`` at the boundary.
@@ -104,7 +106,7 @@ covering runs has been run yet.
        registers, and the integration notes require the master's clock to
        be balanced to the control registers.
      - sign-off port budgets in ``func``
-     - not yet run
+     - slice passes; the top's port budgets passed the early run, and its whole run is open
    * - DR-9
      - An 80 µm spine holds 1,654 wires once the M6 straps take an eighth of
        the M6 tracks, short of the 1,700 at the east end.
@@ -112,14 +114,14 @@ covering runs has been run yet.
      - Spine of 84 µm (1,736 wires), with the strap pattern in the wire
        budget.
      - top global-route congestion
-     - not yet run
+     - 216 tracks of overflow into the router's reserve between columns 2 and 3, routed with no markers
    * - DR-10
      - A slice of 122 × 85 µm gives 52.5% utilization, not 52%.
      - minor
      - 124 × 84 µm as the first figure. The slice is resized from the
        first synthesis.
      - slice placement utilization script
-     - not yet run
+     - passes, 52.04% at the floorplan
    * - R2-1
      - A read matches an entry in the cycle in which the arbiter withdraws
        the entry's queued request, so the slice frees an entry that the read
@@ -131,7 +133,7 @@ covering runs has been run yet.
        entry with no request in its slots.
      - ``cancel`` (withdrawal against a same-cycle match),
        ``throttle``, pipeline model
-     - not yet run
+     - passes, bench and pipeline model
    * - R2-2
      - A host write through the other CXL port invalidates only that port's
        front end, so this front end serves its old staged copy of the line
@@ -140,7 +142,7 @@ covering runs has been run yet.
      - A write through either port sends the MemInv to both front ends, and
        the write completes only after both have accepted it.
      - ``invalidate`` (writes from both ports), message model
-     - not yet run
+     - passes, bench and message model
    * - R2-3
      - Credits that the backend grants while the core domain is still in
        reset are lost, so the block stays throttled or short of credits for
@@ -150,7 +152,7 @@ covering runs has been run yet.
        by pulses from edge R+6 after ``core_rst_n`` is sampled high.
      - ``core_reset`` (credits granted from R+6, ``STATUS`` read after
        start-up), ``mixed``
-     - not yet run
+     - passes
    * - R2-4
      - During a joint reset the control clock runs at the core rate, so a
        ``ctl_rst_n`` that rises before or with ``core_rst_n`` releases the
@@ -160,7 +162,7 @@ covering runs has been run yet.
        joint reset rises at a ``ctl_clk`` edge at least 4 control cycles
        after ``core_rst_n``.
      - bench assertion on its reset driver, ``core_reset``, ``ctl_reset``
-     - not yet run
+     - passes in every run
    * - R2-5
      - With reads always first, a slice that receives a read every other
        cycle holds its fills for 64 cycles, and its full fill buffer stops
@@ -169,4 +171,4 @@ covering runs has been run yet.
      - After each completed read a waiting fill gets the next two SRAM
        cycles, so a backlog of both alternates in a four-cycle frame.
      - ``backlog`` (return-port rate and fill wait printed), ``hits``
-     - not yet run
+     - passes, fill and hit in 4.000 cycles

@@ -116,3 +116,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 4
      - 0
      - 5,778
+   * - :doc:`slice-5-signoff`
+     - sign-off
+     - +67.7
+     - 0
+     - +11.0
+     - 4
+     - 0
+     - 5,778
