@@ -45,6 +45,13 @@ At the first synthesis a slice has 20,427 cells (6,022 flops and four
 macros) and the top's own logic 32,643. Routed, a slice has 25,938 cells
 and the top 51,675, taps and fill aside, about 259,000 in all.
 
+## RTL freeze
+
+The RTL is frozen at commit 758c838, with 20,427 cells a slice and 32,643
+for the top's own logic at synthesis, a slice die of 125.064 x 85.59 um and
+a top die of 550.256 x 275.18 um (`runs/rtl-freeze.rst`). Later RTL
+changes need a reason from a report, a review finding or a failing test.
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), a
