@@ -98,10 +98,10 @@ $(eval $(call top_stage,5_3_fill,$(TOP)/5_2_route.odb $(TOP_FLOW)/reports.tcl $(
 TOP_ECO_SPEF ?=
 $(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_3_fill.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ECO_SPEF=$(TOP_ECO_SPEF)))
 
-# Final views for sign-off: DEF, netlist and GDS, from the filled layout or, with TOP_LAST=6_1_eco, from
-# the repair round
+# Final views for sign-off: DEF, netlist and GDS, from the repair round on the routed top, or from another
+# stage named by TOP_LAST
 # The GDS holds the slices as they stand in the slice's GDS, and as empty cells until that exists.
-TOP_LAST ?= 5_3_fill
+TOP_LAST ?= 6_1_eco
 
 $(TOP_FINAL)/srf_top.def $(TOP_FINAL)/srf_top.v &: $(TOP)/$(TOP_LAST).odb
 	mkdir -p $(TOP_FINAL)
