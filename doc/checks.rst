@@ -191,7 +191,7 @@ Latest results
 --------------
 
 The slice's final views come from run ``base`` (stage ``6_3_finish``) and the
-top's from run ``top-8`` (stage ``6_1_eco``). The slice's gate-level runs are
+top's from run ``top-9`` (stage ``6_1_eco``). The slice's gate-level runs are
 those of sign-off on the slice's final netlist. The top has not been through
 sign-off yet, so its latency fails for want of logs.
 
@@ -218,8 +218,8 @@ sign-off yet, so its latency fails for want of logs.
      - 10.008 µm, all six
      - PASS
    * - slvt
-     - slice 0.61% (159 of 25,938), top 2.63% (1,357 of 51,675), chip
-       1.01% (2,629 of 259,179)
+     - slice 0.61% (159 of 25,938), top 2.00% (1,041 of 52,039), chip
+       0.89% (2,313 of 259,543)
      - PASS
    * - withdrawn
      - none in the 4 netlists

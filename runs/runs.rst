@@ -108,6 +108,14 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 1,940
      - not routed
      - 5,465
+   * - :doc:`top-9-frozen-rtl`
+     - GDS
+     - +75.6
+     - 0
+     - +2.5
+     - 475
+     - 0 router markers
+     - 94,043
    * - :doc:`slice-4-routed`
      - sign-off
      - +67.7
