@@ -9,19 +9,20 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 ![Routed top, eight slices round the spine](doc/figures/srf_top_routed.png)
 
-The picture is the routed top of run top-8 (`runs/top-8-leaf-chains.rst`),
+The picture is the routed top of run top-9 (`runs/top-9-frozen-rtl.rst`),
 signal routing on M1 to M7 over the eight slice abstracts.
 
 **Status: not signed off.** Both levels are routed and streamed to GDS. The
-slice's whole sign-off run passes every check but mutants. The top has
-passed the sign-off timing checks (slack, electrical, clocks) on run top-8,
-and its whole sign-off run has not been made. Every open item stands in
+slice's whole sign-off run passes every check but mutants. The top passed the sign-off timing checks (slack, electrical,
+clocks) on run top-8. Run top-9 rebuilt it from the frozen RTL, and its
+whole sign-off run has not been completed. Every open item stands in
 `signoff/pending`.
 
 ## Targets and results
 
 Bench figures come from the RTL at commit `COMMIT`; the slice's figures from
-its whole sign-off run on that commit; the top's from run top-8.
+its whole sign-off run; the top's from runs top-8 (sign-off timing checks)
+and top-9 (flow figures, flat timing and own checks, frozen RTL).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -30,11 +31,11 @@ its whole sign-off run on that commit; the top's from run top-8.
 | M2S requests per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | Fill and hit per slice | one each every 4 cycles | 4.000 cycles | bench, `workload` run |
 | Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +67.7 ps, hold +11.0 ps | slice sign-off |
-| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +76.6 ps, hold +0.5 ps | top-8 sign-off timing checks |
-| Flat timing, top with slices | no negative slack | setup +75.9 ps, hold +2.7 ps | `make flat-timing`, top-8 |
+| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +76.6 ps, hold +0.5 ps (top-8); flow +75.6 ps, +2.5 ps (top-9) | sign-off timing checks, flow reports |
+| Flat timing, top with slices | no negative slack | setup +76.2 ps, hold +2.7 ps | `make flat-timing`, top-9 |
 | Partition utilization | 52% | 52.04% at the floorplan, 56.35% routed | `make target-check` |
 | Channels between partitions | at most 12 um | 10.0 um | `make target-check` |
-| SLVT share | at most 28% of cells | 1.0% of the chip (slice 0.6%, top 2.6%) | `make target-check` |
+| SLVT share | at most 28% of cells | 0.9% of the chip (slice 0.6%, top 2.0%) | `make target-check` |
 | Static IR drop, slice | at most 1.0% | 0.48% | slice sign-off |
 | Static IR drop, top | at most 1.5% | not yet judged | |
 | Scan | chains of at most 400 flops | 20 of 302 a slice, 34 of at most 376 at the top, all shift | `make scan-check` |
@@ -43,7 +44,7 @@ its whole sign-off run on that commit; the top's from run top-8.
 
 At the first synthesis a slice has 20,427 cells (6,022 flops and four
 macros) and the top's own logic 32,643. Routed, a slice has 25,938 cells
-and the top 51,675, taps and fill aside, about 259,000 in all.
+and the top 52,039, taps and fill aside, about 259,500 in all.
 
 ## RTL freeze
 
