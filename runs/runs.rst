@@ -110,10 +110,10 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 5,465
    * - :doc:`top-9-frozen-rtl`
      - GDS
-     - +75.6
+     - +77.9
      - 0
-     - +2.5
-     - 475
+     - +2.2
+     - 462
      - 0 router markers
      - 94,043
    * - :doc:`slice-4-routed`

@@ -39,15 +39,22 @@ proc next_scan_pin {net} {
 }
 
 # Input pin of the repeater that leads from a chain's last flop to its scan output, or the port itself
+# The walk stops at a net with other loads: the repeater behind it is logic that the chain only shares,
+# and moving its input would rewire the function (a reset inverter of slice 6 once lost its input so).
 proc tail_pin {port} {
     set net [$port getNet]
     set tail $port
     while 1 {
         set driver ""
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
-        if {$driver eq "" || ![repeater $driver]} { return $tail }
+        if {$driver eq "" || ![repeater $driver] || $loads != 1} { return $tail }
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set tail $iterm }
         }
