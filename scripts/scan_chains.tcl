@@ -65,15 +65,18 @@ if {$option(-runs) ne ""} {
         set reference ""
     } else {
         puts "netlist from run [file tail [file dirname $source]], stage [file rootname [file tail $source]]"
-        set reference [file join [file dirname $source] $reference]
+        set reference [lmap name $reference { file join [file dirname $source] $name }]
     }
 }
+# A later record wins: the top's reorder records only the chains that it changed.
 set recorded {}
-if {$reference ne "" && ![file exists $reference]} {
-    fault "the chains' record $reference is missing"
-} elseif {$reference ne ""} {
-    set recorded [read_reference $reference]
-    puts "record: $reference, [dict size $recorded] chains"
+foreach record $reference {
+    if {![file exists $record]} {
+        fault "the chains' record $record is missing"
+    } else {
+        set recorded [dict merge $recorded [read_reference $record]]
+        puts "record: $record, [dict size $recorded] chains"
+    }
 }
 
 # Chains of the hardened block, for its instances
