@@ -220,10 +220,18 @@ run also fails if it has not ended after 200,000 cycles.
        throttle changes required).
      - DR-1, DR-2, case (a)
    * - ``aging``
-     - AGE_LIMIT of 6 with reads before and well after the age-out, aging off
-       for 400 cycles, AGE_LIMIT of 255, AGE_LIMIT of 3 on staged lines and on
-       lines whose prefetch is outstanding (their returns dropped), and reads
-       spread across the age-out window.
+     - Every entry of every slice aged out at AGE_LIMIT of 36, with its lookup
+       held outstanding or still queued, so that every return is discarded.
+       The 512 hints are taken before the first window opens, and the lines
+       are then read as demand reads. Then full slices, two at a time: 64
+       hints of missing lines in each with the lookups held, so the 65th hint
+       is dropped as full, a throttle while both slices are full, the
+       prefetches, and a read of every line 64 cycles before its window opens
+       at AGE_LIMIT of 44. Then AGE_LIMIT of 6
+       with reads before and well after the age-out, aging off for 400
+       cycles, AGE_LIMIT of 255, AGE_LIMIT of 3 on staged lines and on lines
+       whose prefetch is outstanding (their returns dropped), and reads spread
+       across the age-out window.
      - DR-1 (age-out part)
    * - ``invalidate``
      - Writes to staged lines and to lines whose lookup is outstanding (returns
@@ -233,8 +241,13 @@ run also fails if it has not ended after 200,000 cycles.
        the other port on 64 lines.
      - DR-4, case (b)
    * - ``cancel``
-     - A read waiting on an entry in flight against each cancel cause: an
-       invalidate (outstanding and queued entries), an age-out while the
+     - First every entry of every slice queued with all credits held by 128
+       demand reads, then withdrawn by a throttle with no read waiting. The
+       same 512 lines are then hinted again three times, after the
+       withdrawal, after invalidates of the staged entries and after reads
+       that hit, and every hint must allocate. Then a read waiting on an
+       entry in flight against each cancel cause: an invalidate (outstanding
+       and queued entries), an age-out while the
        prefetch is outstanding, and the throttle (queued, outstanding and
        staged entries, the read arriving 0 to 11 cycles after the throttle
        starts). Each read must get its line once, and a later read of the line
@@ -273,7 +286,9 @@ run also fails if it has not ended after 200,000 cycles.
        per cycle required), then a full demand tag table (132 demand reads of
        slice 0 at 400 cycles latency, followed by hints of the other slices,
        whose lookups must go out while 128 demand reads are in flight), then
-       zero credits with eight buffers.
+       the table kept full with its returns held while the line of one index
+       at a time is let go (index 0 to 127), then zero credits with eight
+       buffers.
      - DR-6
    * - ``workload``
      - The sustained workload and its figures, below.
@@ -389,12 +404,24 @@ Where :doc:`interface` leaves room, the bench applies these rules.
        Promoted requests are exempt.
    * - ``bret_miss`` on a staged entry
      - Dropped like any return with no request outstanding, with no prefetch.
+   * - hint to a full slice while throttled
+     - Counted once, in ``HINT_DROP_THROTTLE`` or in ``HINT_DROP_FULL``. The
+       bench reads both counters around such hints and takes the block's
+       choice.
+   * - demand read behind a full table
+     - Must be sent within 60 cycles of the backend offering the return that
+       frees an index. No demand read is sent while all 128 indices are in
+       use.
+   * - entries of a slice
+     - Every slice holds exactly 64 entries. After a quiet point with no entry
+       left, 64 hints to one slice allocate and the 65th is dropped as full.
 
 Results
 -------
 
-With the current RTL every run passes in both simulators. Run times are for the
-Verilator build, on one thread.
+With the current RTL every run passes in Verilator. The full-slice,
+withdrawal and full-table parts have not yet been run in the four-state
+simulator. Run times are for the Verilator build, on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -404,37 +431,37 @@ Verilator build, on one thread.
      - Time (s)
      - Figures and notes
    * - ``mixed``
-     - 0.6
+     - 0.9
      - 3 throttle changes, up to 40 buffers used
    * - ``hits``
-     - 0.4
+     - 0.6
      - worst hit 11 cycles over 66 staged hits (36 at 8, 29 at 9)
    * - ``throttle``
-     - 0.9
+     - 1.1
      - 24 throttle changes under load
    * - ``aging``
-     - 0.4
+     - 0.9
      -
    * - ``invalidate``
-     - 0.6
+     - 0.5
      -
    * - ``cancel``
-     - 0.7
+     - 1.1
      -
    * - ``stride``
      - 1.1
      - ``return_lines_per_cycle`` 0.808, other returns waited at most 1 cycle
    * - ``core_reset``
-     - 0.6
-     -
-   * - ``ctl_reset``
      - 0.5
      -
+   * - ``ctl_reset``
+     - 0.6
+     -
    * - ``backlog``
-     - 0.2
+     - 0.3
      - 366 fills and 373 hits in 1,500 cycles, ``bret_ready`` never low
    * - ``demand``
-     - 0.3
+     - 0.5
      - 1.000 lines per cycle, 102 demand reads in flight, 42 lookups issued
        while the table was full
    * - ``workload``
@@ -442,5 +469,13 @@ Verilator build, on one thread.
      - ``hit_latency_cycles`` 11.000, ``drs_lines_per_cycle`` 1.000,
        ``m2s_requests_per_cycle`` 1.000, ``slice_fill_hit_cycles`` 4.000
 
-All twelve runs take about 7 seconds together. The counter wrap at 0xFFFF_FFFF
-is not checked, because no run can reach it and a write only clears a counter.
+All twelve runs take about 9 seconds together, measured by the sign-off's
+bench check on a loaded machine. The counter wrap at 0xFFFF_FFFF is not
+checked, because no run can reach it and a write only clears a counter.
+
+One change that the mutant check can draw is not visible at the ports. In the
+staging scheduler of a slice, ``credit_owed`` is held by a fill's second beat
+only in the cycle after it was set, and that cycle never has a second beat,
+because a fill cannot start while one is being written. A second discarded
+return in that cycle would need a third line buffer, so the hold term never
+decides.

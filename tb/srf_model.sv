@@ -162,6 +162,15 @@ package srf_model_pkg;
       hi[c]++;
     endfunction
 
+    // outcomes that the interface leaves open, once the block has shown its choice
+    function void move_count(int from, int to, int n);
+      if (n <= 0) return;
+      lo[from] -= n;
+      hi[from] -= n;
+      lo[to] += n;
+      hi[to] += n;
+    endfunction
+
     // counters
 
     function void rebase(bit [31:0] values[NUM_COUNTERS]);

@@ -848,6 +848,15 @@ module srf_tb;
     return make_line(slice, miss, line_index++, 1);
   endfunction
 
+  // a line with scattered key bits for an entry, or with all of them inverted
+  function automatic line_t keyed_line(int slice, int entry, bit miss, bit invert);
+    line_t addr = 46'(mix64(64'h6B65_7900 + 64'(64 * slice + entry)));
+    if (invert) addr = ~addr;
+    addr[2:0] = 3'(slice);
+    addr[MISS_BIT] = miss;
+    return addr;
+  endfunction
+
   function automatic line_t pool_line(int region, int i, int slices = 8);
     return make_line(i % slices, (i / slices) % 2, i, region);
   endfunction
@@ -1226,11 +1235,100 @@ module srf_tb;
 
   // run 4: entries age out
 
+  // Every entry of two slices is filled with lookups held at the backend, so the slices
+  // stay full through a throttle. The lines miss, so every entry also goes through the
+  // prefetch after a miss. Each line is read 64 cycles before its age-out window opens.
+  // Hints and reads go to each slice once every four cycles, its hit rate, so that no
+  // read falls behind its time.
+  task automatic full_pair(int first, int age_value);
+    line_t lines[$];
+    bit [31:0] full_before, full_after, throttle_before, throttle_after;
+    model.entries_lo = 64;
+    be.hold_spec = 1;
+    for (int j = 0; j < 64; j++) begin
+      for (int s = first; s < first + 2; s++) begin
+        lines.push_back(keyed_line(s, j, 1, 0));
+        hint(lines[$]);
+      end
+      step(4);
+    end
+    for (int s = first; s < first + 2; s++) hint(fresh(s));
+    foreach (lines[i]) wait_issued(lines[i], 400);
+    step(SETTLE);
+    check_status("two slices full, every credit out");
+
+    // a hint to a full slice while throttled counts once, as either drop
+    configure(16, 32, age_value);
+    step(2 * SETTLE);
+    reg_read(12'(REG_COUNTERS + 4 * C_HINT_DROP_FULL), full_before);
+    reg_read(12'(REG_COUNTERS + 4 * C_HINT_DROP_THROTTLE), throttle_before);
+    for (int s = first; s < first + 2; s++) hint(fresh(s));
+    step(2 * SETTLE);
+    reg_read(12'(REG_COUNTERS + 4 * C_HINT_DROP_FULL), full_after);
+    reg_read(12'(REG_COUNTERS + 4 * C_HINT_DROP_THROTTLE), throttle_after);
+    if (full_after - full_before + throttle_after - throttle_before != 2)
+      fail($sformatf("two hints to full throttled slices: HINT_DROP_FULL rose by %0d, HINT_DROP_THROTTLE by %0d",
+                     full_after - full_before, throttle_after - throttle_before));
+    model.move_count(C_HINT_DROP_THROTTLE, C_HINT_DROP_FULL, int'(full_after - full_before));
+    configure(0, 0, age_value);
+    step(2 * SETTLE);
+    be.hold_spec = 0;
+    be.release_all(now);
+
+    foreach (lines[i]) begin
+      wait_until(model.entries[lines[i]].alloc + 16 * age_value - 64);
+      void'(read(lines[i]));
+    end
+    wait_idle("full slices");
+    model.entries_lo = 48;
+  endtask
+
+  // Every entry of every slice ages out with its lookup outstanding or still queued, so
+  // every return is discarded. The 512 hints are all taken before the first window
+  // opens, so each slice fills its 64 entries. The floor is 0, so the lookups that find
+  // no credit stay queued instead of being withdrawn.
+  task automatic full_age_out(int age_value);
+    line_t lines[$];
+    longint last;
+    model.entries_lo = 64;
+    configure(0, 0, age_value);
+    step(2 * SETTLE);
+    be.hold_spec = 1;
+    for (int j = 0; j < 64; j++)
+      for (int s = 0; s < 8; s++) begin
+        lines.push_back(fresh(s));
+        hint(lines[$]);
+      end
+    while (m2s_q.size() > 0 || m2s_cur != null) step(1);
+    last = now;
+    foreach (lines[i])
+      if (!model.entries.exists(lines[i]) || model.entries[lines[i]].alloc + 16 * age_value - 2 < last)
+        fail($sformatf("full age-out: line 0x%012x not allocated in time", lines[i]));
+    wait_until(last + 16 * (age_value + 1) + 8 + 80 + 2 * SETTLE);
+    be.hold_spec = 0;
+    be.release_all(now);
+    wait_idle("discarded returns");
+    foreach (lines[i]) void'(read(lines[i]));
+    wait_idle("full age-out");
+    model.entries_lo = 48;
+  endtask
+
   task automatic test_aging();
     line_t early[$], late[$], lines[$];
     longint t0;
     start(16, 32, 6);
     clear_counters();
+
+    // every entry aged out, then full slices two at a time, which need every entry free again
+    full_age_out(36);
+    expect_exact("full age-out");
+    check_counters("full age-out");
+    configure(0, 0, 44);
+    for (int first = 0; first < 8; first += 2) full_pair(first, 44);
+    expect_exact("full slices");
+    check_counters("full slices");
+    configure(16, 32, 6);
+    step(2 * SETTLE);
 
     // read half before AGE_LIMIT of 6 expires, the rest well after
     t0 = now;
@@ -1381,11 +1479,76 @@ module srf_tb;
 
   // run 6: each cancel cause against a read waiting on an entry in flight
 
+  // Every entry of every slice is queued with no credit left and no read, then withdrawn
+  // by the throttle. Each must be freed, so the same hints allocate again afterwards.
+  task automatic withdraw_all();
+    line_t lines[$];
+    configure(0, 0, 0);
+    be.hold_demand = 1;
+    for (int i = 0; i < 128; i++) begin
+      void'(read(fresh(i % 8)));
+      while (m2s_q.size() > 4) step(1);
+    end
+    while (demand_in_use < 128) step(1);
+    step(SETTLE);
+    check_status("every credit held by demand reads");
+
+    model.entries_lo = 64;
+    for (int j = 0; j < 64; j++)
+      for (int s = 0; s < 8; s++) begin
+        lines.push_back(keyed_line(s, j, j[0], 1));
+        hint(lines[$]);
+      end
+    for (int s = 0; s < 8; s++) hint(fresh(s));
+    while (m2s_q.size() > 0 || m2s_cur != null) step(1);
+    step(2 * SETTLE);
+    configure(16, 32, 0);
+    step(300);
+    be.hold_demand = 0;
+    be.release_all(now);
+    wait_idle("withdrawn entries");
+
+    // Each slice is filled again after every way an entry is freed: the withdrawal,
+    // an invalidate of a staged entry and a read of one.
+    refill(lines, "after the withdrawal");
+    invalidate_lines(lines);
+    refill(lines, "after the invalidates");
+    foreach (lines[i]) begin
+      void'(read(lines[i]));
+      while (m2s_q.size() > 4) step(1);
+    end
+    wait_idle("reads of full slices");
+    refill(lines, "after the reads");
+    invalidate_lines(lines);
+    model.entries_lo = 48;
+  endtask
+
+  task automatic refill(line_t lines[$], string where);
+    foreach (lines[i]) begin
+      hint(lines[i]);
+      while (m2s_q.size() > 4) step(1);
+    end
+    wait_idle($sformatf("hints %s", where));
+  endtask
+
+  task automatic invalidate_lines(line_t lines[$]);
+    foreach (lines[i]) begin
+      invalidate(lines[i], i[1]);
+      while (m2s_q.size() > 4) step(1);
+    end
+    wait_idle("invalidates");
+  endtask
+
   task automatic test_cancel();
     line_t lines[$], staged[$];
     line_t addr;
     start(16, 32, 0);
     clear_counters();
+
+    // queued entries withdrawn with no read waiting
+    withdraw_all();
+    expect_exact("withdrawn entries");
+    check_counters("withdrawn entries");
 
     // invalidate: the lookup or prefetch is outstanding, or still queued
     be.hold_spec = 1;
@@ -1726,6 +1889,39 @@ module srf_tb;
 
   // run 11: demand reads at one per cycle, then a full demand tag table
 
+  // The table is kept full with its returns held, and the line of one index is let go at
+  // a time. The read waiting behind the full table must then be sent on that index.
+  task automatic last_free_index();
+    line_t addr;
+    longint t0, sent;
+    be.hold_demand = 1;
+    for (int i = 0; i < 129; i++) begin
+      void'(read(fresh(i % 8)));
+      while (m2s_q.size() > 4) step(1);
+    end
+    while (demand_in_use < 128) step(1);
+    sent = demand_requests;
+    step(120);
+    if (demand_requests != sent) fail("a demand read was sent with all 128 table indices in use");
+    for (int k = 0; k < 128; k++) begin
+      if (!model.demand_ids.exists(k)) begin
+        fail($sformatf("demand table index %0d not in use with the table full", k));
+        continue;
+      end
+      addr = model.demand_ids[k];
+      be.release_line(addr, now);
+      t0 = now;
+      while (demand_requests == sent && now - t0 < 60) step(1);
+      if (demand_requests == sent)
+        fail($sformatf("demand table index %0d was freed, and the waiting read was not sent in 60 cycles", k));
+      sent = demand_requests;
+      void'(read(fresh(k % 8)));
+    end
+    be.hold_demand = 0;
+    be.release_all(now);
+    wait_idle("last free index");
+  endtask
+
   task automatic test_demand();
     line_t lines[$];
     longint t0, a0, d0;
@@ -1777,6 +1973,7 @@ module srf_tb;
     if (demand_in_use_max != 128) fail($sformatf("demand table peaked at %0d, 128 expected", demand_in_use_max));
     if (spec_while_full == 0) fail("no speculative request was issued while the demand table was full");
     be.lat_demand = 100;
+    last_free_index();
 
     // zero credits: a backend of eight buffers, all of them held
     be.nbuf = 8;
