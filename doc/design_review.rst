@@ -114,7 +114,7 @@ final netlists), the protocol models, and the top's run top-8.
      - Spine of 84 µm (1,736 wires), with the strap pattern in the wire
        budget.
      - top global-route congestion
-     - 216 tracks of overflow into the router's reserve between columns 2 and 3, routed with no markers
+     - on run top-9, 462 gcell edges over the router's adjusted capacity between columns 2 and 3 and at the east end, all with free tracks, routed with no markers
    * - DR-10
      - A slice of 122 × 85 µm gives 52.5% utilization, not 52%.
      - minor

@@ -132,3 +132,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 4
      - 0
      - 5,778
+   * - :doc:`slice-6-signoff-pass`
+     - sign-off, PASS
+     - +67.7
+     - 0
+     - +11.0
+     - 4
+     - 0
+     - 5,778

@@ -13,16 +13,17 @@ The picture is the routed top of run top-9 (`runs/top-9-frozen-rtl.rst`),
 signal routing on M1 to M7 over the eight slice abstracts.
 
 **Status: not signed off.** Both levels are routed and streamed to GDS. The
-slice's whole sign-off run passes every check but mutants. The top passed the sign-off timing checks (slack, electrical,
-clocks) on run top-8. Run top-9 rebuilt it from the frozen RTL, and its
-whole sign-off run has not been completed. Every open item stands in
+slice partition passes sign-off (SIGNOFF PASS, `runs/slice-6-signoff-pass.rst`).
+The top, run top-9 on the frozen RTL, passes the sign-off
+equivalence and structure checks, flat timing and the project's own
+checks, and its whole sign-off run has not been completed. Every open item stands in
 `signoff/pending`.
 
 ## Targets and results
 
-Bench figures come from the RTL at commit `COMMIT`; the slice's figures from
-its whole sign-off run; the top's from runs top-8 (sign-off timing checks)
-and top-9 (flow figures, flat timing and own checks, frozen RTL).
+Bench figures come from the RTL at commit 50b5a6a; the slice's figures from
+its whole sign-off run on that commit; the top's from run top-9 (flow figures, flat timing
+and own checks).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -31,8 +32,8 @@ and top-9 (flow figures, flat timing and own checks, frozen RTL).
 | M2S requests per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | Fill and hit per slice | one each every 4 cycles | 4.000 cycles | bench, `workload` run |
 | Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +67.7 ps, hold +11.0 ps | slice sign-off |
-| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +76.6 ps, hold +0.5 ps (top-8); flow +75.6 ps, +2.5 ps (top-9) | sign-off timing checks, flow reports |
-| Flat timing, top with slices | no negative slack | setup +76.2 ps, hold +2.7 ps | `make flat-timing`, top-9 |
+| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +77.9 ps, hold +2.2 ps (flow's extraction; sign-off timing not yet run on top-9) | top-9 repair round |
+| Flat timing, top with slices | no negative slack | setup +77.5 ps, hold +2.2 ps | `make flat-timing`, top-9 |
 | Partition utilization | 52% | 52.04% at the floorplan, 56.35% routed | `make target-check` |
 | Channels between partitions | at most 12 um | 10.0 um | `make target-check` |
 | SLVT share | at most 28% of cells | 0.9% of the chip (slice 0.6%, top 2.0%) | `make target-check` |
@@ -40,7 +41,8 @@ and top-9 (flow figures, flat timing and own checks, frozen RTL).
 | Static IR drop, top | at most 1.5% | not yet judged | |
 | Scan | chains of at most 400 flops | 20 of 302 a slice, 34 of at most 376 at the top, all shift | `make scan-check` |
 | Withdrawn 64x256 shape | none in any netlist | none | `make target-check` |
-| Sign-off | SIGNOFF PASS at both levels | slice FAIL on mutants only; top not run whole | `signoff/pending` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice sign-off, CI |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not run whole | `signoff/pending` |
 
 At the first synthesis a slice has 20,427 cells (6,022 flops and four
 macros) and the top's own logic 32,643. Routed, a slice has 25,938 cells
