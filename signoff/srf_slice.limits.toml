@@ -25,3 +25,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.1]
+
+# Outline at RTL freeze: 125.064 x 85.59 um, 52% utilization at the frozen netlist
+
+[[goal]]
+figure = "die_area_um2"
+max = 10705

@@ -110,3 +110,9 @@ min = 1.0
 [[goal]]
 figure = "bench_slice_fill_hit_cycles"
 max = 4
+
+# Outline at RTL freeze: 550.256 x 275.18 um, 2:1, slices at 52% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 151420

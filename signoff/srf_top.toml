@@ -1,5 +1,7 @@
 include = ["signoff/srf_top.limits.toml", "signoff/srf_top.power.toml"]
 design = "design.json"
+# The top is 216,000 cells: each tool gets four times its usual time-out.
+patience = 4
 
 [files]
 synth = "build/srf_top/synth/srf_top.v"
