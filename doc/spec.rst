@@ -673,48 +673,96 @@ and :doc:`flow_top`.
 First estimates
 ---------------
 
-The figures below are the plan's first estimates. Each is derived again
-from the first synthesis and placement, and the measured values go to the
-run records, not to this page.
+The plan started from the estimates below. The last column gives the
+figure of the frozen RTL (758c838): synthesis of the slice and the top,
+slice run ``base`` (sign-off ``slice-6``) and top run ``top-9``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 30 20 22 28
 
    * - Figure
      - Plan
      - Set again from
+     - Measured
    * - cells per slice
      - 25,000
      - slice synthesis
+     - 20,427 at synthesis, 25,938 placed after routing
    * - cells in the top
      - 16,000
      - top synthesis
+     - 32,643 at synthesis, 52,440 placed after routing
+   * - cells in the block
+     - 216,000 placed
+     - both syntheses
+     - 196,059 at synthesis, 259,944 placed after routing
    * - average cell area
      - 0.16 µm²
      - slice synthesis
+     - 0.162 µm²
    * - slice outline
      - 124 × 84 µm
      - slice synthesis, at 52%
+     - 125.064 × 85.59 µm, 52.0%
    * - ``ENTRIES``
      - 64 (48 to 64 accepted)
      - trial synthesis and placed slack of the match search
+     - 64
    * - flops per slice
      - 6,300
      - slice synthesis, then the chain count
-   * - flops in the top (core, control)
-     - 11,000, 650
+     - 6,022 in 20 chains
+   * - flops in the top
+     - 11,650
      - top synthesis, then the chain count
+     - 12,593 in 34 chains
    * - spine
      - 84 µm
      - top global route
+     - 84 µm
    * - outline
      - about 545 × 272 µm
      - slice outline
+     - 550.256 × 275.18 µm
 
-The register estimate of the top takes about 11,000 of its 16,000 cells,
-which leaves little for the crossbar's merge points, so the top's cell count
-is the figure most likely to grow.
+Placed cells count every standard cell after routing but the fillers and
+the tap cells (1,784 a slice and 11,034 in the top). The top's cells doubled
+from the plan because the crossbar's merge points, the skid buffers of the
+return and gather paths and the hold buffers at the west ports (about 2,700,
+see :doc:`flow_top`) were not in the estimate. The top's registers by unit
+are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Unit
+     - Registers
+   * - egress crossbar (``u_egress``)
+     - 2,696
+   * - arbiter (``u_arbiter``)
+     - 2,226
+   * - demand tag table (``u_tag_table``)
+     - 2,217
+   * - return broadcast (``u_return``)
+     - 1,592
+   * - gather columns 1 and 3
+     - 2,128
+   * - gather columns 0 and 2
+     - 10
+   * - slice ports, 8 × 104
+     - 832
+   * - registers (``u_regs``)
+     - 565
+   * - ingress (``u_ingress``)
+     - 161
+   * - event counters (``u_events``)
+     - 117
+   * - throttle, resets and clock divider
+     - 49
+   * - total
+     - 12,593
 
 Risks
 -----
