@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/line_map.mk
 include tools/dft.mk
 include tools/slice_layout.mk
 
@@ -303,4 +304,4 @@ model:
 signoff: all
 	signoff run signoff/srf_slice.toml
 	signoff run signoff/srf_top.toml
-	$(MAKE) own-checks own-checks-fault flat-timing xcheck xcheck-fault tests
+	$(MAKE) own-checks own-checks-fault flat-timing xcheck xcheck-fault line-map line-map-fault tests

@@ -87,3 +87,18 @@ The flow may flatten the hierarchy inside the slice into one escaped name,
 so a script should find a macro by its cell ``fakeram7_128x64`` and its index
 m rather than by a fixed path. The block holds 32 such macros and no other SRAM shape. The
 withdrawn 64x256 shape is used nowhere.
+
+Test
+----
+
+The bench top ``tb/srf_line_map_tb.sv`` tests this map on the RTL
+(``make line-map``). With aging and the throttle off, it gives every entry of
+every slice a line by one hint, and once all 512 lines are written it reads
+the 32 macro models through the RTL paths above. Byte k of each line holds k
+in bits 7:2 and two bits of a mark of the address, so every byte of a line and
+every 64-bit part of the run differs, and a swapped beat, macro, byte or slice
+shows. The design chooses the entry, so the bench finds it by searching the
+slice for the entry whose words hold the line's beat 0 where this map puts it.
+It then checks all 512 bits against the rule for that entry, and the entry
+against the entry field of the line's backend ID. ``make line-map-fault`` runs
+the bench with macros 1 and 2 swapped in its expected map, where it must fail.

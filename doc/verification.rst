@@ -302,6 +302,20 @@ global-route congestion check and the slice's utilization report, not by the
 bench. The bench sees DR-8 only from the master's side, as it changes the
 AXI4-Lite inputs just after ctl_clk edges and samples them at those edges.
 
+Line map run
+~~~~~~~~~~~~
+
+Where the staging buffer keeps each bit of a line (:doc:`line_map`) is not
+visible at the ports, so a second bench top, ``tb/srf_line_map_tb.sv``, reads
+it from the macro models. It shares the package and the backend model with the
+main bench and has its own port drivers. It reaches into the slices by their
+RTL instance paths, so it runs on the RTL only and is kept out of ``srf_tb``,
+which also runs on the netlists. ``make line-map`` runs it in the four-state
+simulator, and ``make line-map-fault`` runs it with macros 1 and 2 swapped in
+its expected map, where it must fail. It ends with ``LINE MAP PASS`` or
+``LINE MAP FAIL``, and a crash, a run without a result or a time-out of 300 s
+fails the target.
+
 Workload and figures
 --------------------
 
@@ -470,7 +484,8 @@ simulator. Run times are for the Verilator build, on one thread.
        ``m2s_requests_per_cycle`` 1.000, ``slice_fill_hit_cycles`` 4.000
 
 All twelve runs take about 9 seconds together, measured by the sign-off's
-bench check on a loaded machine. The counter wrap at 0xFFFF_FFFF is not
+bench check on a loaded machine. The line map run passes in the four-state
+simulator in 1,461 cycles and about 1 second, with all 512 entries checked. The counter wrap at 0xFFFF_FFFF is not
 checked, because no run can reach it and a write only clears a counter.
 
 One change that the mutant check can draw is not visible at the ports. In the

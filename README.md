@@ -68,11 +68,12 @@ package `rumur`) runs the protocol models.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench and mutants at both levels, the slice flow through global placement with its checks and equivalence proof, the reset check, and the early sign-off of both levels |
+| `bash .ci/run` | the test command: sign-off lock, design, bench and mutants at both levels, the slice flow through global placement with its checks and equivalence proof, the reset and line map checks, and the early sign-off of both levels |
 | `make` | synthesis, placement and checks of both levels and the slice's views |
 | `make ci-flow` | the slice through global placement, its checks and the equivalence proof |
 | `make tests` | the floorplan check and the withdrawn-shape stop, each on a bad input |
 | `make xcheck xcheck-fault` | the four-state reset check, on the RTL and on a broken copy |
+| `make line-map line-map-fault` | the line map check on the RTL's macros, and with two macros swapped in its expected map |
 | `make model` | the Murphi models of the entry protocol (outside CI, about 5 minutes) |
 | `make own-checks flat-timing` | the scan shift, target and latency checks and flat timing, on the routed levels |
 | `signoff run signoff/srf_slice.toml` | sign-off of the slice, then `signoff/srf_top.toml` for the top |
