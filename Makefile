@@ -292,6 +292,8 @@ test-check-floorplan: $(SLICE)/4_2_global.def
 clean-slice:
 	rm -rf $(SLICE)
 
+include flow/handoff.mk
+
 # Protocol models, run outside CI
 .PHONY: model
 model:

@@ -128,15 +128,132 @@ The spine's band is the middle 84 µm of the west and east edges.
 Hand-off views
 --------------
 
-The Makefile builds the following views for ``srf_top``, and the same set
-for ``srf_slice`` for hierarchical timing and debug:
+The chip places ``srf_top`` as a hard block from the views in
+``build/handoff/srf_top/``. The same set for ``srf_slice``, in
+``build/handoff/srf_slice/``, serves flat timing and debug. Both are built
+from the routed levels and read back against them by::
 
-* GDS of the layout, with the slices merged in for the top,
-* LEF abstract,
-* Liberty timing model for each corner (SS at 0.63 V and 100 °C, FF),
-* Verilog netlist,
-* SPEF,
-* SDC for each mode (``func`` and ``shift``).
+   make TOP_RUN=top-9 handoff handoff-check
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout. The top's GDS already holds the whole layout of
+       every slice, because its stream takes the cell ``srf_slice`` from the
+       slice's GDS, so it is copied unchanged.
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins with their shapes, and every layer in use
+       blocked over the die. The top's outline is 550.256 × 275.18 µm.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model of the functional mode at each corner
+   * - ``LEVEL.v``
+     - final netlist, fillers and taps included
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - extracted wires, written by the session that wrote the model of that
+       corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as signed off, copied from
+       ``constraints/``
+
+Each model carries the kit's conditions of its corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Voltage
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 °C
+   * - TT
+     - 0.70 V
+     - 25 °C
+   * - FF
+     - 0.77 V
+     - 0 °C
+
+The hand-off takes the final GDS and netlists and the top's last database
+(``6_1_eco.odb`` of the run ``TOP_RUN``) as they stand, and never starts a
+layout run, so both levels must be routed and streamed first. The slice's
+models and abstract come from its own rule (``make slice-views``), and the
+top's from ``flow/srf_top/views.tcl``, in one layout session for each corner.
+Each session loads its corner alone, because with several corners loaded the
+fast model takes the slow corner's clock-to-output and hides hold at the chip.
+The models are written from the functional constraints without
+``set_driving_cell``, which would add the clock port's driver to every arc.
+Shift mode has no model. It is timed flat from both netlists and their SPEF
+files with the shift SDC, as ``make flat-timing`` does. On four threads the
+six sessions take 15 to 25 s each, and the whole hand-off about 2.5 minutes.
+
+Some figures are estimates:
+
+* ``fakeram7_128x64`` has only a typical timing view, which every corner
+  reads. The memory's arcs in the SS and FF models of the slice, and so in
+  those of the top, are typical figures.
+* The memory's GDS is empty. It stays an empty cell in both GDS files, which
+  sign-off takes as a black box, so every slice's layout lacks its four
+  memories.
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  are the same extraction (294.56 pF of wire at the top, at every corner), and
+  no corner has RC of its own.
+* The SPEF is the layout tool's extraction, on which the models were timed.
+  The sign-off extracts again with settings of its own, and on the slice it
+  reads 8% less wire capacitance (33.5 pF against 36.6 pF).
+
+Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+counts the port budgets from the registers' mean clock arrival. A chip flow
+needs that file or its own version of the procedure.
+
+``make handoff-check`` runs ``scripts/check_views.py`` on both levels. It
+prints one PASS or FAIL line a view and fails on any FAIL, a missing view or
+section included. The references are the routed DEF and the final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - View
+     - Against
+     - Checked
+   * - GDS
+     - DEF
+     - one top cell with the die's outline, a layout for every cell but the
+       memory, and each hardened block at its place
+   * - LEF
+     - DEF
+     - outline, and the name, edges, layers, shapes and direction of every pin
+   * - netlist
+     - DEF
+     - ports with their directions, and instances with their cells
+   * - Liberty
+     - netlist
+     - one cell whose pins and directions are the ports, at the voltage and
+       temperature of the kit's corner
+   * - SPEF
+     - netlist
+     - design and ports, parasitics for every net with a driver and a load,
+       and no instance or net that the netlist lacks
+   * - SDC
+     - ``constraints/``
+     - the same text
+
+It repeats none of the sign-off's checks (DRC, LVS, the macros' pin
+agreement and the rest), which judge the layouts themselves. On the top it
+takes about 70 s and 2.8 GB. ``make handoff-check-fault`` runs it on a copy
+of the slice's hand-off whose abstract has pin ``bq_ack`` moved from the
+north edge to the south (``tests/cases/handoff_pin_side.sed``) and which
+lacks the typical SPEF. It passes only when the check fails on exactly those
+two views::
+
+   FAIL srf_slice.lef: pin bq_ack on the south edge, the DEF has it on the north edge
+   FAIL srf_slice_TT.spef: missing
+   VIEWS FAIL srf_slice: 2 of 11 views
 
 Power
 -----

@@ -76,6 +76,8 @@ package `rumur`) runs the protocol models.
 | `make line-map line-map-fault` | the line map check on the RTL's macros, and with two macros swapped in its expected map |
 | `make model` | the Murphi models of the entry protocol (outside CI, about 5 minutes) |
 | `make own-checks flat-timing` | the scan shift, target and latency checks and flat timing, on the routed levels |
+| `make TOP_RUN=top-9 handoff handoff-check` | the views for the chip in `build/handoff/`, read back against the routed levels (`doc/integration.rst`) |
+| `make handoff-check-fault` | the read-back on a slice hand-off with a pin moved and a SPEF missing |
 | `signoff run signoff/srf_slice.toml` | sign-off of the slice, then `signoff/srf_top.toml` for the top |
 
 Make `build/` a link to a folder with room (a few GB) before the first
@@ -89,7 +91,7 @@ Make `build/` a link to a folder with room (a few GB) before the first
 | `tb/` | testbench, reference model, backend model, macro and cell models |
 | `model/` | Murphi models of the entry protocol |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by level, shared procedures in `flow/lib/` |
+| `flow/` | layout scripts by level, shared procedures in `flow/lib/`, the hand-off rules |
 | `tools/` | make include, synthesis script and tool notes |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, review, integration notes, line map, flow notes |
