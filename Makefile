@@ -182,8 +182,10 @@ $(SLICE_FINAL)/srf_slice.def: $(SLICE)/6_3_finish.odb
 
 $(SLICE_FINAL)/srf_slice.v: $(SLICE_FINAL)/srf_slice.def ;
 
-$(SLICE_FINAL)/srf_slice.gds: $(SLICE_FINAL)/srf_slice.def $(SLICE_FLOW)/gds.py
-	$(KLAYOUT_PYTHON) $(SLICE_FLOW)/gds.py --def $< --top srf_slice \
+$(eval $(call content_stamp,$(SLICE_FINAL)/gds.md5,$(SLICE_FINAL)/srf_slice.def $(SLICE_FLOW)/gds.py))
+
+$(SLICE_FINAL)/srf_slice.gds: $(SLICE_FINAL)/gds.md5
+	$(KLAYOUT_PYTHON) $(SLICE_FLOW)/gds.py --def $(SLICE_FINAL)/srf_slice.def --top srf_slice \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF) --gds $(KIT_GDS) \
 	    --empty fakeram7_128x64 --out $@ > $(SLICE)/gds.log
 	@tail -n 2 $(SLICE)/gds.log
@@ -210,11 +212,14 @@ slice-checks: $(SLICE)/4_4_placed.checked
 # Views for the top: one abstract, and one timing model a corner, each corner in its own session. They are
 # written from the routed slice with its tree and extracted wires, and from constraints without the ports'
 # driving cells, which would add the clock port's driver to every arc of the model.
-$(SLICE_VIEWS)/srf_slice_views.sdc: $(srf_slice_SDC)
+$(SLICE_VIEWS)/srf_slice_views.sdc: $(srf_slice_SDC) FORCE
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE)/6_3_finish.odb $(SLICE_VIEWS)/srf_slice_views.sdc $(SLICE_FLOW)/views.tcl $(FF_LIBS) $(TT_LIBS)
+$(eval $(call content_stamp,$(SLICE_VIEWS)/inputs.md5,$(SLICE)/6_3_finish.def $(SLICE_VIEWS)/srf_slice_views.sdc $(SLICE_FLOW)/views.tcl $(SLICE_COMMON) $(SS_LIBS) $(FF_LIBS) $(TT_LIBS)))
+
+$(SLICE_VIEWS)/srf_slice_%.lib: $(SLICE_VIEWS)/inputs.md5
 	cd $(SLICE) && env $(SLICE_TREE_ENV) CORNER=$* PREVIOUS=6_3_finish VIEWS=$(CURDIR)/$(SLICE_VIEWS) \
 	    SLICE_SDC=$(SLICE_VIEWS)/srf_slice_views.sdc \
 	    $(call pnr_session,views_$*.log,$(CURDIR)/$(SLICE_FLOW)/views.tcl) > /dev/null
@@ -226,14 +231,17 @@ $(SLICE_VIEWS)/srf_slice.lef: $(SLICE_VIEWS)/srf_slice_SS.lib
 slice-views: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib $(SLICE_VIEWS)/srf_slice_TT.lib $(SLICE_VIEWS)/srf_slice.lef
 
 # Pictures of the placed and the routed slice, drawn by OpenROAD's viewer without a display
-doc/figures/srf_slice_placed.png: $(SLICE)/4_4_placed.def $(SLICE_FLOW)/picture.tcl
+$(eval $(call content_stamp,$(SLICE)/picture_placed.md5,$(SLICE)/4_4_placed.def $(SLICE_FLOW)/picture.tcl))
+$(eval $(call content_stamp,$(SLICE)/picture_routed.md5,$(SLICE_FINAL)/srf_slice.def $(SLICE_FLOW)/picture.tcl))
+
+doc/figures/srf_slice_placed.png: $(SLICE)/picture_placed.md5
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_LAYERS=M6 PICTURE_WIDTH=640 PICTURE_SUPPLIES=1 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE)/4_4_placed.def PICTURE=$@ PICTURE_LAYERS=M6 PICTURE_WIDTH=640 PICTURE_SUPPLIES=1 \
 	    openroad -no_splash -exit -no_init -log $(SLICE)/picture.log $(SLICE_FLOW)/picture.tcl > /dev/null
 
-doc/figures/srf_slice_routed.png: $(SLICE_FINAL)/srf_slice.def $(SLICE_FLOW)/picture.tcl
+doc/figures/srf_slice_routed.png: $(SLICE)/picture_routed.md5
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6" \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SLICE_FINAL)/srf_slice.def PICTURE=$@ PICTURE_LAYERS="M2 M3 M4 M5 M6" \
 	    PICTURE_WIDTH=480 PICTURE_SUPPLIES=0 \
 	    openroad -no_splash -exit -no_init -log $(SLICE)/picture_routed.log $(SLICE_FLOW)/picture.tcl > /dev/null
 
@@ -300,10 +308,16 @@ model:
 	$(MAKE) -C model all
 
 # Sign-off of both levels from a clean checkout: the layouts, the sign-off command on the slice and then
-# the top, and the project's own checks. SIGNOFF FAIL stops it; SIGNOFF OPEN (misses all listed in
-# signoff/pending) goes on.
+# the top, the hand-off views and the project's own checks. Every part runs even when an earlier one
+# fails, and the target fails if any of them did. SIGNOFF_OPTIONS=--release applies the release bars.
+SIGNOFF_OPTIONS ?= --record
+SIGNOFF_JOBS ?= 12
+
 .PHONY: signoff
 signoff: all
-	signoff run signoff/srf_slice.toml
-	signoff run signoff/srf_top.toml
-	$(MAKE) own-checks own-checks-fault flat-timing xcheck xcheck-fault line-map line-map-fault tests
+	status=0; \
+	signoff run signoff/srf_slice.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/srf_top.toml $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k handoff handoff-check handoff-check-fault own-checks own-checks-fault flat-timing \
+	    xcheck xcheck-fault line-map line-map-fault tests || status=1; \
+	exit $$status

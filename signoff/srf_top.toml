@@ -3,10 +3,14 @@ design = "design.json"
 # The top is 216,000 cells: each tool gets four times its usual time-out.
 patience = 4
 
+# The layout folder under build/srf_top: final, or the routed top ahead of its repair round
+[vars]
+layout = "final"
+
 [files]
 synth = "build/srf_top/synth/srf_top.v"
-def = "build/srf_top/final/srf_top.def"
-gds = "build/srf_top/final/srf_top.gds"
+def = "build/srf_top/$layout/srf_top.def"
+gds = "build/srf_top/$layout/srf_top.gds"
 
 # Modes
 

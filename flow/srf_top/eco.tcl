@@ -22,12 +22,15 @@ stage_reports 6_1_before
 
 # Repair
 # New and resized cells need room, so the fillers go first. Repairs add cells in the rows without moving
-# the rest, and the changed nets are routed again from what is left of their wires.
+# the rest, and the changed nets are routed again from what is left of their wires. Hold is repaired to
+# TOP_HOLD_MARGIN (ps), which covers the difference between sign-off's parasitics and the flat timing.
 remove_fillers
 global_route -start_incremental
-repair_design
+# Sign-off's extraction counts the vias' resistance, and on run top-9 it found 18 pins up to 78 ps over the
+# slew limit that this flow's extraction had met, so slew and capacitance keep a margin of 10%.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_missed_hold 2
+repair_missed_hold $::env(TOP_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/6_1_eco_drc.rpt -verbose 1

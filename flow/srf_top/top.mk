@@ -46,7 +46,9 @@ $(TOP_SLICE_GDS_STAMP): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis, with the slices as black boxes behind their timing view
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_STAMP) $(SS_LIBS) tools/synth.tcl
+$(eval $(call content_stamp,build/srf_top/synth/inputs.md5,$(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_STAMP) $(SS_LIBS) tools/synth.tcl))
+
+$(TOP_NETLIST): build/srf_top/synth/inputs.md5
 	mkdir -p $(@D)
 	SYNTH_TOP=srf_top \
 	SYNTH_FILES="$(TOP_RTL)" \
@@ -74,8 +76,11 @@ TOP_SCENE_COMMON := $(TOP_COMMON) $(TOP_SHIFT_SDC) $(FF_LIBS)
 $(TOP)/%.odb: THREADS := $(TOP_THREADS)
 
 # $(call top_stage,STAGE,INPUT,SCRIPT,ENVIRONMENT)
+# A stage starts again when the contents of its inputs change, never on their dates alone.
 define top_stage
-$(TOP)/$(1).odb: $(2) $(3)
+$(eval $(call content_stamp,$(TOP)/$(1).md5,$(2) $(3)))
+
+$(TOP)/$(1).odb: $(TOP)/$(1).md5
 	mkdir -p $(TOP)
 	env $(TOP_ENV) $(4) $$(call pnr_session,$(TOP)/$(1).log,$(3)) > /dev/null \
 	    || { tail -n 20 $(TOP)/$(1).log; exit 1; }
@@ -93,10 +98,25 @@ $(eval $(call top_stage,5_1_grt,$(TOP)/4_1_cts.odb $(TOP_FLOW)/spine_crossings.t
 $(eval $(call top_stage,5_2_route,$(TOP)/5_1_grt.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_1_grt.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=detail))
 $(eval $(call top_stage,5_3_fill,$(TOP)/5_2_route.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/fill.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_2_route.odb $(TOP_SCENE_ENV) TOP_TREE=1))
 
-# Repair round on the routed top, on this flow's extraction or on a sign-off run's (TOP_ECO_SPEF, the
-# run's parasitics folder)
-TOP_ECO_SPEF ?=
-$(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_3_fill.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ECO_SPEF=$(TOP_ECO_SPEF)))
+# Repair round on the routed top, on sign-off's own extraction of it
+# The sign-off command extracts the routed top from a layout folder of its own (eco_input), so that the
+# repairs see the wires that sign-off times. Hold is repaired to a margin of 5 ps, which covers the
+# difference of 2 to 3 ps seen between this flow's extraction and sign-off's, and the hold that the flat
+# timing loses against the slices' views. TOP_ECO_SPEF= (empty) repairs on this flow's extraction instead.
+TOP_ECO_INPUT := $(TOP)/eco_input
+TOP_ECO_SIGNOFF := build/signoff/srf_top_eco_input
+TOP_ECO_SPEF ?= $(TOP_ECO_SIGNOFF)/parasitics
+TOP_HOLD_MARGIN ?= 5
+
+$(TOP_ECO_INPUT)/srf_top.def: $(TOP)/5_3_fill.odb
+	mkdir -p $(@D)
+	cp $(TOP)/5_3_fill.def $@
+	cp $(TOP)/5_3_fill.v $(@D)/srf_top.v
+
+$(TOP_ECO_SIGNOFF)/parasitics/SS.spef $(TOP_ECO_SIGNOFF)/parasitics/FF.spef &: $(TOP_ECO_INPUT)/srf_top.def
+	signoff run signoff/srf_top.toml --only parasitics -D layout=$(TOP_RUN)/eco_input -j 4 --out $(TOP_ECO_SIGNOFF)
+
+$(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef) $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_3_fill.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)))
 
 # Final views for sign-off: DEF, netlist and GDS, from the repair round on the routed top, or from another
 # stage named by TOP_LAST
@@ -112,15 +132,19 @@ TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_SLICE_LEF)
 
-$(TOP_FINAL)/srf_top.gds: $(TOP_FINAL)/srf_top.def $(TOP_FLOW)/gds.py $(TOP_SLICE_GDS_STAMP)
-	python3 $(TOP_FLOW)/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(eval $(call content_stamp,$(TOP_FINAL)/gds.md5,$(TOP_FINAL)/srf_top.def $(TOP_FLOW)/gds.py $(TOP_SLICE_GDS_STAMP)))
+
+$(TOP_FINAL)/srf_top.gds: $(TOP_FINAL)/gds.md5
+	python3 $(TOP_FLOW)/gds.py --def $(TOP_FINAL)/srf_top.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(abspath $(TOP_LEFS)) --gds $(TOP_CELL_GDS) $(wildcard $(TOP_SLICE_GDS)) \
 	    --out $@ 2>&1 | tee $(TOP_FINAL)/gds.log
 
 # Pictures, drawn by OpenROAD's viewer without a display
 # $(call top_picture,PNG,DEF,HEAT_MAP)
 define top_picture
-$(1): $(2) $(TOP_FLOW)/picture.tcl
+$(eval $(call content_stamp,$(TOP)/$(notdir $(1)).md5,$(2) $(TOP_FLOW)/picture.tcl))
+
+$(1): $(TOP)/$(notdir $(1)).md5
 	mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen TOP_PLATFORM=$(PLATFORM_DIR) TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
 	    TOP_PICTURE_DEF=$(CURDIR)/$(2) TOP_PICTURE_PNG=$(CURDIR)/$$@ TOP_PICTURE_HEAT="$(3)" \
