@@ -3,10 +3,25 @@ Integration notes
 
 The expander carries two copies of ``srf_top``, one behind each x8 CXL port,
 between that port's transaction layer and the shared backend. Each copy is a
-hard block of about 545 × 272 µm with its signal pins on the west, east and
+hard block of 550.256 × 275.18 µm with its signal pins on the west, east and
 south edges. These notes give what the chip needs to connect, clock, reset,
 power and test it. The ports and registers are specified in
 :doc:`interface`, and the plan behind them in :doc:`spec`.
+
+Instantiation
+-------------
+
+The chip instantiates ``srf_top`` with no parameter override and places it
+from its abstract (``srf_top.lef``) as a hard block. The block is designed
+for orientation R0 (north up), with the transaction layer to the west and the
+backend to the east, and its pins leave the edges in bit order. A second copy
+for the other port can be mirrored about the y axis (MY) if the chip puts
+that port's transaction layer to the east. The timing models then still
+hold, since they carry no geometry, but the chip's own route to the mirrored
+edges changes. The block uses M1 to M7 for signals and M7 to M9 for its
+supply grid, and its abstract blocks every layer in use over the whole die,
+so the chip routes around the block. The eight ``srf_slice`` partitions are inside the
+block and need no action from the chip.
 
 Clocks
 ------
@@ -124,6 +139,52 @@ Pins
      -
 
 The spine's band is the middle 84 µm of the west and east edges.
+
+Each port has a budget for the chip's side of the path, counted from the
+mean clock arrival at the block's registers behind that port. An input
+budget is the latest arrival after the launching edge that the block
+accepts, and an output budget is the time the chip may take after the block
+has driven the pin. Every minimum is 0, so the chip must not make an input
+arrive before the mean clock arrival of the edge that launched it. The
+driver is ``BUFx4_ASAP7_75t_R`` and the load 5 fF on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Ports
+     - Clock
+     - Budget
+     - Edge
+   * - ``m2s_valid``, ``m2s_req``, ``m2s_ready``
+     - ``core_clk``
+     - 560 ps
+     - west
+   * - ``bret_valid``, ``bret_id``, ``bret_miss``, ``bret_data``,
+       ``bret_ready``
+     - ``core_clk``
+     - 625 ps
+     - west
+   * - ``breq_valid``, ``breq_req``, ``breq_credit``
+     - ``core_clk``
+     - 560 ps
+     - east
+   * - ``drs_valid``, ``drs_tag``, ``drs_data``, ``drs_ready``
+     - ``core_clk``
+     - 500 ps
+     - east
+   * - ``core_rst_n``, ``ctl_phase``
+     - ``core_clk``
+     - 625 ps
+     - south
+   * - ``axil_*``, ``ctl_rst_n``
+     - ``ctl_clk``
+     - 1,000 ps
+     - south
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk`` (``scan_clk`` in shift)
+     - 625 ps (5 ns in shift)
+     - south
 
 Hand-off views
 --------------
@@ -258,23 +319,50 @@ two views::
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. Its top grid runs on M7, M8
-and M9 over the whole die and is fed from a bump array on M9, which the chip
-must supply to the bump plan in the top's power-grid script
-(:doc:`flow_top`). The slices take power through their M6 stripes from the
-top's M7 straps. The static IR-drop limit of 2.5% a rail is counted from the
-bumps, so the package and the chip's supply above the bumps are outside it.
-M8 and M9 carry only power over the block.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Its top
+grid runs on M7, M8 and M9 over the whole die and is fed from a bump array
+on M9: 16 columns by 8 rows at a pitch of 34 µm, 128 bumps in all, with
+``VDD`` and ``VSS`` alternating along each row and the first at
+(20.128, 18.59) µm from the block's lower left corner. The chip must place
+its bumps on these points, and ``build/srf_top/RUN/bumps.csv`` lists every
+one with its net. The slices take power through their M6 stripes from the
+top's M7 straps.
+
+The static IR-drop limit is 2.5% a rail, counted from the bumps, so the
+package and the chip's supply above the bumps are outside it. It is shared
+out between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Level
+     - Share
+     - Drop allowed at 0.63 V (SS)
+   * - ``srf_top``, bumps to the slices' M6 stripes
+     - 1.5%
+     - 9.45 mV
+   * - ``srf_slice``, its stripes to the cells
+     - 1.0%
+     - 6.3 mV
+
+The measured drops are in the README's table. M8 and M9 carry only power
+over the block.
 
 Scan
 ----
 
 The block has full scan in 194 chains of at most 400 flops, on
 ``scan_in[193:0]`` and ``scan_out[193:0]`` with ``scan_en``, all on the south
-edge, in the order given in :ref:`scan-chains`. The tester holds
-``scan_en`` high and clocks ``clk`` at 100 MHz to shift, with 5 ns budgets on
-every port, and holds ``scan_en`` low in functional mode. The chain order and
-inversion are listed in the build's scan report.
+edge. Chains 0 to 159 run through the slices, 20 a slice in slice order,
+chains 160 to 191 through the top's core registers and chains 192 and 193
+through its control registers, as given in :ref:`scan-chains`. The tester
+holds ``scan_en`` high and clocks ``clk`` at 100 MHz to shift, with 5 ns
+budgets on every port, and holds ``scan_en`` low in functional mode. The
+chains invert where a scan flop's QN drives the next stage, and the length,
+order and inversion of every chain are in the build's scan record
+(``build/checks/scan/``), which ``make scan-check`` writes and then tests by
+shifting through every chain of the final netlists.
 
 Status
 ------
