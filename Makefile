@@ -18,8 +18,12 @@ RUN ?= base
 
 export PLATFORM_DIR KIT_LIB_DIR THREADS
 
+# The top reads the slice's views where they exist when make starts, so the slice is built by a make of
+# its own first. In a new checkout one make would otherwise build the top on the estimated views.
 .PHONY: all
-all: slice-checks slice-final top-final top-picture
+all:
+	$(MAKE) slice-checks slice-final
+	$(MAKE) top-final top-picture
 
 # Kit libraries
 # Cell views by Vt and corner. The kit ships most of them gzipped, and every tool reads the plain copies
