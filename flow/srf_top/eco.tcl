@@ -26,9 +26,21 @@ stage_reports 6_1_before
 # TOP_HOLD_MARGIN (ps), which covers the difference between sign-off's parasitics and the flat timing.
 remove_fillers
 global_route -start_incremental
-# Sign-off's extraction counts the vias' resistance, and on run top-9 it found 18 pins up to 78 ps over the
-# slew limit that this flow's extraction had met, so slew and capacitance keep a margin of 10%.
+
+# Slew and capacitance, the scan enable's tree included
+# Both modes hold scan_en constant, so the repairs saw no slew on its buffer tree, while sign-off judges
+# it. On run top-9 it found 18 of the tree's inverters up to 78 ps over the limit at SS. The limits are
+# repaired with the case analysis lifted, and with 10% to spare for sign-off's extraction.
+foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin 10 -cap_margin 10
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 5
 repair_missed_hold $::env(TOP_HOLD_MARGIN)
 detailed_placement
