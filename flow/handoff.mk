@@ -118,3 +118,6 @@ handoff-check-fault: $(call handoff_files,srf_slice) scripts/check_views.py test
 	@echo "PASS: the moved pin and the missing SPEF failed the check"
 
 handoff handoff-check handoff-check-fault $(HANDOFF_TOP_VIEWS)/%.lib: THREADS := $(HANDOFF_THREADS)
+
+# The withdrawn-shape target reads the hand-off netlists too
+target-check target-check-fault: $(HANDOFF)/srf_slice/srf_slice.v $(HANDOFF)/srf_top/srf_top.v

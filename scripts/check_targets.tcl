@@ -13,6 +13,7 @@ array set option {
     -top_def build/srf_top/final/srf_top.def
     -top_netlist build/srf_top/final/srf_top.v
     -top_synth build/srf_top/synth/srf_top.v
+    -handoff_netlists {build/handoff/srf_slice/srf_slice.v build/handoff/srf_top/srf_top.v}
 }
 array set option $argv
 if {![info exists option(-platform)]} {
@@ -397,7 +398,8 @@ if {"slvt" in $targets && [need slvt $option(-slice_netlist) $option(-top_netlis
 
 # Withdrawn macro shape in any netlist
 if {"withdrawn" in $targets} {
-    set netlists [list $option(-slice_synth) $option(-slice_netlist) $option(-top_synth) $option(-top_netlist)]
+    set netlists [concat [list $option(-slice_synth) $option(-slice_netlist) $option(-top_synth) \
+        $option(-top_netlist)] $option(-handoff_netlists)]
     if {[need withdrawn {*}$netlists]} {
         set named {}
         foreach netlist $netlists {
