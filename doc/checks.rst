@@ -9,6 +9,12 @@ netlists. They read the final views under ``build/srf_slice/final`` and
 ``build/srf_top/final`` as they stand and never start the flow. A missing
 file, report or log fails the check, and so does a crash.
 
+The other checks of our own are the flat timing of the top with its slices
+(:doc:`flat_timing`), the four-state reset check and the line map check
+(:doc:`verification`, :doc:`line_map`), and the read-back of the hand-off
+views (:doc:`integration`). ``make signoff`` runs all of them after the
+sign-off command.
+
 Each check has a make target that runs it and a second one that runs it on a
 bad input, where it must fail. The make rules are in ``tools/dft.mk``, the
 scripts in ``scripts/``. Outputs go to ``build/checks``.
@@ -147,7 +153,8 @@ FAIL. It exits with 1 if any target fails. ``-targets`` picks some of them and
      - 28%
    * - withdrawn
      - any mention of ``fakeram7_64x256`` in the synthesized and final
-       netlists of both levels
+       netlists of both levels and in their hand-off copies
+       (``build/handoff``), six netlists in all
      - none
    * - layers
      - The highest metal of every net's wires, vias and pins. The slice may
@@ -190,10 +197,11 @@ workload log of 12 cycles for a slice and expects both to fail.
 Latest results
 --------------
 
-The slice's final views come from run ``base`` (stage ``6_3_finish``) and the
-top's from run ``top-9`` (stage ``6_1_eco``). The slice's gate-level runs are
-those of sign-off on the slice's final netlist. The top has not been through
-sign-off yet, so its latency fails for want of logs.
+The results are those of the release build (``make signoff`` at commit
+e768639, ``runs/release-1.0.rst``): the slice's run ``base`` (stage
+``6_3_finish``) and the top's run ``base`` (stage ``6_1_eco``, the same
+layout as ``top-10``). The gate-level runs are those of sign-off on each
+level's final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +226,11 @@ sign-off yet, so its latency fails for want of logs.
      - 10.008 µm, all six
      - PASS
    * - slvt
-     - slice 0.61% (159 of 25,938), top 2.00% (1,041 of 52,039), chip
-       0.89% (2,313 of 259,543)
+     - slice 0.61% (159 of 25,938), top 1.62% (851 of 52,511), chip
+       0.82% (2,123 of 260,015)
      - PASS
    * - withdrawn
-     - none in the 4 netlists
+     - none in the 6 netlists
      - PASS
    * - layers
      - slice M6 for signals and supplies, top M7 for signals and M9 for
@@ -238,8 +246,8 @@ sign-off yet, so its latency fails for want of logs.
      - hits 11 cycles, workload 10 cycles, 4 logs each
      - PASS
    * - hit latency, top
-     - no gate-level logs under ``build/signoff/srf_top``
-     - FAIL
+     - hits 11 cycles, workload 10 cycles, 4 logs each
+     - PASS
 
 Every fault target saw its check fail. The swapped chain traced to 201 flops
 and the cut chain to 202, and both failed the simulation on chain 7 from edge

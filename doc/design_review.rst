@@ -6,7 +6,8 @@ nothing else, to reviewers who had no part in it. They worked concrete cases
 through it step by step, recomputed its budgets and reported only the faults
 they could show with a failing case (DR-1 to DR-10). The plan was fixed, and
 a second reading of the fixed plan found the cases R2-1 to R2-5. The fixes
-are written into :doc:`spec` and :doc:`interface`.
+are written into :doc:`spec` and :doc:`interface`. A reading of the routed
+top and its sign-off gave R3-1 and R3-2, which concern the layout.
 
 The bench runs named below are those of :doc:`verification`. Results are
 from the bench on the RTL through the sign-off command, the slice's whole
@@ -172,3 +173,30 @@ final netlists), the protocol models, and the top's run top-8.
        cycles, so a backlog of both alternates in a four-cycle frame.
      - ``backlog`` (return-port rate and fill wait printed), ``hits``
      - passes, fill and hit in 4.000 cycles
+   * - R3-1
+     - The top's hold margin is thinner than the gap between the flow's
+       extraction and sign-off's. On run ``top-9`` the flow read +2.2 ps at
+       FF and sign-off +0.26 ps, on scan hops between the gather and egress
+       registers, and sign-off found 18 pins up to 78 ps over the slew limit
+       that the flow had met.
+     - moderate
+     - The repair round reads sign-off's own extraction of the filled top,
+       and repairs hold to 5 ps and slew and capacitance with 10% to spare
+       (``flow/srf_top/eco.tcl``).
+     - top sign-off, ``make flat-timing``
+     - ``runs/top-10-signoff-eco.rst``
+   * - R3-2
+     - Of the top's 3,512 hold buffers, 2,479 sit on ``bret_data`` and 227
+       on ``m2s_req``, at the west end of the spine. The port budgets have a
+       minimum of 0 ps against the mean clock arrival, and the derates of 5%
+       on about 375 ps of tree leave each input about 40 ps short.
+     - minor
+     - None in this release, because the west end routes with no marker
+       and meets timing as it is. The buffers take 205 µm² and 0.23 mW of
+       the top's own 10.8 mW. Sign-off allows a port register 62.5 ps from
+       the mean arrival and the worst is 16.6 ps from it, so clocking the
+       west port registers about 40 ps early from their own branch of the
+       tree would remove most of them. The area and power are listed in the
+       README to recover after release.
+     - top sign-off (``clocks``, ``power``)
+     - open, listed

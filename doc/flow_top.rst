@@ -339,15 +339,25 @@ row's Vt, writes the database, DEF and netlist, and only then extracts the
 wires, because extraction drops the router's patches. Decap cells are left
 out, since after routing they can break the spacing to wires.
 
-``eco.tcl`` is one repair round on the routed top. It reads the flow's own
-extraction, or a sign-off run's SPEF files with ``TOP_ECO_SPEF`` set to that
-run's parasitics folder, removes the fillers, repairs setup, hold and the
-limits, and routes the changed nets again from what is left of their wires.
+``eco.tcl`` is one repair round on the routed top, on sign-off's own
+extraction. The make rule copies the filled top to a layout folder of its
+own (``eco_input``), and ``signoff run --only parasitics`` extracts it with
+the vias' resistance, which this flow's extraction leaves out. The round
+removes the fillers, repairs slew and capacitance with 10% to spare, setup to
+5 ps and hold to 5 ps (``TOP_HOLD_MARGIN``), and routes the changed nets again
+from what is left of their wires. Both modes hold ``scan_en`` constant, so
+the limits are repaired with that case analysis lifted, because otherwise no
+repair sees the slew on the scan enable's tree. ``TOP_ECO_SPEF=`` (empty)
+repairs on this flow's extraction instead. On run ``top-10`` the round took
+111 hold buffers and three larger inverters on the scan enable's tree
+(``runs/top-10-signoff-eco.rst``).
 
 .. figure:: figures/srf_top_routed.png
    :width: 100%
 
-   The routed top of run ``top-8``, drawn by ``make top-picture``. Most of the
+   The routed top of the release build (run ``base`` of ``make signoff`` at
+   commit e768639, the same layout as ``top-10``), drawn by
+   ``make top-picture``. Most of the
    spine's wiring shows as M7 (pink), which lies on top. The south pins run up
    M7 over slices 1 and 2, where the slices leave M7 free.
 
@@ -497,13 +507,10 @@ passes, and took 29 s on six threads.
 Open items
 ----------
 
-Sign-off's timing checks (slack, electrical and clocks) pass on run
-``top-8``, with +76.6 ps of setup at SS and +0.5 ps of hold at FF, on a scan
-hop between two clock gates (``runs/top-8-leaf-chains.rst``). A repair round
-on sign-off's own SPEF would widen that hold margin and has not been run.
+Global route overflows the router's reserve between columns 2 and 3 and at
+the east end, and the spine carries about 2,780 nets at its worst cut
+against the plan's 1,710 (DR-9). Detailed routing ends with no marker.
 
-Global route overflows the router's reserve by 216 tracks between columns 2
-and 3 and at the east end. The RTL with a merge point at column 2 left the
-nets across x = 412.7 µm at 2,784, against 2,792 before it. The drop analysis
-on the routed grid and KLayout's DRC and LVS of the merged GDS have not been
-run, and the drop figure above is from the placed top.
+Of the top's hold buffers, 2,479 sit on ``bret_data`` and 227 on
+``m2s_req`` at the west end (R3-2 in :doc:`design_review`). They take
+205 µm² and 0.23 mW, and are listed in the README to recover after release.

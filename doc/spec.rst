@@ -692,11 +692,11 @@ slice run ``base`` (sign-off ``slice-6``) and top run ``top-9``.
    * - cells in the top
      - 16,000
      - top synthesis
-     - 32,643 at synthesis, 52,440 placed after routing
+     - 32,635 at synthesis (8 slice instances aside), 52,440 placed after routing
    * - cells in the block
      - 216,000 placed
      - both syntheses
-     - 196,059 at synthesis, 259,944 placed after routing
+     - 196,051 at synthesis, 259,944 placed after routing
    * - average cell area
      - 0.16 µm²
      - slice synthesis
