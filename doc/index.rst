@@ -18,3 +18,4 @@ hardened slices under one top in ASAP7 at 800 MHz.
    flow_top
    flat_timing
    checks
+   release

@@ -194,7 +194,7 @@ The chip places ``srf_top`` as a hard block from the views in
 ``build/handoff/srf_slice/``, serves flat timing and debug. Both are built
 from the routed levels and read back against them by::
 
-   make TOP_RUN=top-9 handoff handoff-check
+   make handoff handoff-check
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +367,6 @@ shifting through every chain of the final netlists.
 Status
 ------
 
-At this point the design has not passed sign-off. The README carries the
-current status, and the figures in :doc:`spec` are the plan's first
-estimates until the run records replace them.
+Release 1.0 (commit e768639) is signed off at both levels. The figures, the
+views and the items that stay open at release are in :doc:`release`, and
+the README carries the table of targets against results.

@@ -116,6 +116,22 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 462
      - 0 router markers
      - 94,043
+   * - :doc:`top-10-signoff-eco`
+     - sign-off
+     - +87.5
+     - 0
+     - +5.1
+     - 462
+     - 0 router markers
+     - 94,106
+   * - :doc:`release-1.0`
+     - sign-off, both levels
+     - +87.5
+     - 0
+     - +5.1
+     - 462
+     - 0
+     - 94,106
    * - :doc:`slice-4-routed`
      - sign-off
      - +67.7

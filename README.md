@@ -7,50 +7,88 @@ other reads to the backend as demand reads. It is built in the ASAP7 PDK for
 an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 `fakeram7_128x64` each) under a shared top (`srf_top`).
 
-![Routed top, eight slices round the spine](doc/figures/srf_top_routed.png)
+<img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of run top-9 (`runs/top-9-frozen-rtl.rst`),
-signal routing on M1 to M7 over the eight slice abstracts.
+The picture is the routed top of the release build (`make signoff` at commit
+e768639, run `base`, the same layout as run top-10 in
+`runs/top-10-signoff-eco.rst`), with signal routing on M1 to M7 over the
+eight slice abstracts.
 
-**Status: not signed off.** Both levels are routed and streamed to GDS. The
-slice partition passes sign-off (SIGNOFF PASS, `runs/slice-6-signoff-pass.rst`).
-The top, run top-9 on the frozen RTL, passes the sign-off
-equivalence and structure checks, flat timing and the project's own
-checks, and its whole sign-off run has not been completed. Every open item stands in
-`signoff/pending`.
+**Status: signed off.** One `make signoff` in a new clone with an empty
+build folder, at commit e768639, gave SIGNOFF PASS at `srf_slice` and at
+`srf_top`, and every check of our own passed on the same build
+(`runs/release-1.0.rst`, which also notes that the clone was moved from
+895a6ec to e768639 before the top's repair round). The slice also passed
+its release run (`signoff run --release`). The top's release run has not
+been run: the top's figures were first recorded by this run, and a release
+run, which compares with the record, takes another two and a half hours.
 
 ## Targets and results
 
-Bench figures come from the RTL at commit 50b5a6a; the slice's figures from
-its whole sign-off run on that commit; the top's from run top-9 (flow figures, flat timing
-and own checks).
+Every figure below comes from one `make signoff` from a clean checkout of
+commit e768639 (`runs/release-1.0.rst`): the sign-off command at both
+levels, and the project's own checks on the same build.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Hit latency | at most 11 cycles | 10 in the workload, worst 11 in the `hits` run; 11 on the slice's final netlist | bench, slice gatesim |
+| Hit latency | at most 11 cycles | 10 in the workload, worst 11 in the `hits` run, on the RTL and on the final netlists of both levels | bench, gatesim, `make latency-check` |
 | DRS lines per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | M2S requests per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | Fill and hit per slice | one each every 4 cycles | 4.000 cycles | bench, `workload` run |
 | Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +67.7 ps, hold +11.0 ps | slice sign-off |
-| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +77.9 ps, hold +2.2 ps (flow's extraction; sign-off timing not yet run on top-9) | top-9 repair round |
-| Flat timing, top with slices | no negative slack | setup +77.5 ps, hold +2.2 ps | `make flat-timing`, top-9 |
+| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +87.5 ps, hold +5.1 ps | top sign-off |
+| Flat timing, top with slices | no negative slack | setup +77.5 ps at SS, hold +4.3 ps at FF, in both modes | `make flat-timing` |
+| Port registers from the mean clock arrival | at most 62.5 ps | slice 15.1 ps, top 16.6 ps | sign-off `clocks` |
 | Partition utilization | 52% | 52.04% at the floorplan, 56.35% routed | `make target-check` |
-| Channels between partitions | at most 12 um | 10.0 um | `make target-check` |
-| SLVT share | at most 28% of cells | 0.9% of the chip (slice 0.6%, top 2.0%) | `make target-check` |
+| Channels between partitions | at most 12 um | 10.0 um, all six | `make target-check` |
+| SLVT share | at most 28% of cells | 0.82% of the chip (slice 0.61%, top 1.62%) | `make target-check` |
 | Static IR drop, slice | at most 1.0% | 0.48% | slice sign-off |
-| Static IR drop, top | at most 1.5% | not yet judged | |
-| Scan | chains of at most 400 flops | 20 of 302 a slice, 34 of at most 376 at the top, all shift | `make scan-check` |
-| Withdrawn 64x256 shape | none in any netlist | none | `make target-check` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | slice sign-off, CI |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not run whole | `signoff/pending` |
+| Static IR drop, top | at most 1.5% | 1.30% | top sign-off |
+| Power | none set | slice 22.7 mW, top 192.5 mW with its slices, at SS on the workload | sign-off `power` |
+| DRC and LVS | clean | no violation at either level; LVS by tracing, ASAP7 has no LVS deck | sign-off `drc`, `lvs` |
+| Scan | chains of at most 400 flops | 20 chains of at most 302 flops a slice, 194 chains of at most 376 flops in all, every one shifts | `make scan-check` |
+| Withdrawn 64x256 shape | none in any netlist | none in 6 netlists, the hand-off copies included | `make target-check` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF PASS | `make signoff` |
 
-At the first synthesis a slice has 20,427 cells (6,022 flops and four
-macros) and the top's own logic 32,643. Routed, a slice has 25,938 cells
-and the top 52,039, taps and fill aside, about 259,500 in all.
+At synthesis a slice has 20,427 cells (6,022 flops and four macros) and the
+top's own logic 32,635. Routed, a slice has 25,938 cells and the top
+52,511, taps and fill aside, 260,015 in all (`doc/spec.rst`, first
+estimates).
+
+## Open items
+
+`signoff/pending` is empty. These items stand open at release, each with its
+figure and cause:
+
+- **The top's release run.** `signoff run --release` has passed at the slice
+  and has not been run at the top, for the reason given above.
+- **Hold buffers at the west ports.** 2,479 hold buffers sit on `bret_data`
+  and 227 on `m2s_req`, 205 um2 and 0.23 mW of the top's own 10.8 mW. The
+  port budgets have a minimum of 0 ps against the mean clock arrival, and the
+  5% derates on about 375 ps of tree leave each input about 40 ps short.
+  Clocking the west port registers about 40 ps early from their own branch
+  of the tree would remove most of them within sign-off's 62.5 ps bound on
+  port registers. The west end routes and meets timing as it is, so this is
+  area and power to recover after release (R3-2 in `doc/design_review.rst`).
+- **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
+  plan's 1,710 (DR-9). Global routing uses part of the router's reserve
+  between columns 2 and 3 and at the east end, and detailed routing ends
+  with no marker.
+- **Block size.** The block has about 260,000 placed cells against the plan's
+  216,000, because the top has twice its estimated cells (`doc/spec.rst`).
+- **Estimates.** `fakeram7_128x64` has a typical timing view only, read at
+  every corner, and an empty GDS, which sign-off takes as a black box. The
+  slice's timing at the macro pins, the macros' power (21.1 of the slice's
+  22.7 mW) and DRC and LVS inside the macro outlines rest on that.
+- **DRC sample.** The sign-off command runs the kit's deck on a sample of
+  windows (314 of the top's 1,568); other draws (`--seed`) have not been
+  run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 758c838, with 20,427 cells a slice and 32,643
+The RTL is frozen at commit 758c838, with 20,427 cells a slice and 32,635
 for the top's own logic at synthesis, a slice die of 125.064 x 85.59 um and
 a top die of 550.256 x 275.18 um (`runs/rtl-freeze.rst`). Later RTL
 changes need a reason from a report, a review finding or a failing test.
@@ -61,39 +99,47 @@ The project needs the installed `signoff` command (the sign-off), a
 synthesis tool, a place-and-route tool that takes OpenROAD's Tcl, a
 simulator and an equivalence checker. `tools/README.rst` names them, with
 their versions and the steps each one runs. OpenROAD draws the pictures,
-and Verilator runs the testbench inside the sign-off command. Rumur (Debian
-package `rumur`) runs the protocol models.
+KLayout streams the GDS, and Verilator runs the testbench inside the
+sign-off command. Rumur (Debian package `rumur`) runs the protocol models.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off lock, design, bench and mutants at both levels, the slice flow through global placement with its checks and equivalence proof, the reset and line map checks, and the early sign-off of both levels |
-| `make` | synthesis, placement and checks of both levels and the slice's views |
+| `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants at the top, and lock, design and bench at the slice; the slice flow through global placement with its checks and equivalence proof; the slice's views; the reset and line map checks; top synthesis; and the early sign-off of both levels |
+| `make` | both levels to GDS: synthesis, layout with its checks, the top's repair round on sign-off's extraction, views and pictures |
+| `make signoff` | `make`, then the sign-off command on the slice and the top (with `--record`), the hand-off views and every own check below |
+| `make handoff handoff-check` | the views for the chip in `build/handoff/`, read back against the routed levels (`doc/integration.rst`) |
+| `make own-checks flat-timing` | scan shift through every chain, the target and hit-latency checks, and flat timing, on the routed levels |
+| `make xcheck line-map tests` | the four-state reset check, the line map check, the floorplan check and the withdrawn-shape stop |
+| `make own-checks-fault xcheck-fault line-map-fault handoff-check-fault` | each own check on its bad input from `tests/cases/`, which it must fail |
 | `make ci-flow` | the slice through global placement, its checks and the equivalence proof |
-| `make tests` | the floorplan check and the withdrawn-shape stop, each on a bad input |
-| `make xcheck xcheck-fault` | the four-state reset check, on the RTL and on a broken copy |
-| `make line-map line-map-fault` | the line map check on the RTL's macros, and with two macros swapped in its expected map |
 | `make model` | the Murphi models of the entry protocol (outside CI, about 5 minutes) |
-| `make own-checks flat-timing` | the scan shift, target and latency checks and flat timing, on the routed levels |
-| `make TOP_RUN=top-9 handoff handoff-check` | the views for the chip in `build/handoff/`, read back against the routed levels (`doc/integration.rst`) |
-| `make handoff-check-fault` | the read-back on a slice hand-off with a pin moved and a SPEF missing |
-| `signoff run signoff/srf_slice.toml` | sign-off of the slice, then `signoff/srf_top.toml` for the top |
 
-Make `build/` a link to a folder with room (a few GB) before the first
-`make`.
+Make `build/` a link to a folder with room (about 20 GB) before the first
+`make`. Layout stages start again only when the contents of their inputs
+change.
+
+The coverage and mutants of CI and of the top's sign-off run over the whole
+RTL of `design.json`, the slice's modules included, because the top's bench
+drives all eight slices: the draw flattens `srf_top` with its slices, and
+coverage counts the lines and branches of every module. The slice's own
+run (`signoff/srf_slice.toml`) draws its mutants from the slice's modules
+alone; it runs in `make signoff` and not in CI, because it takes about 13
+minutes beyond CI's 20-minute aim.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog of both levels, one module a file |
-| `tb/` | testbench, reference model, backend model, macro and cell models |
+| `tb/` | testbench, reference model, backend model, line map bench, macro and cell models |
 | `model/` | Murphi models of the entry protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level, shared procedures in `flow/lib/`, the hand-off rules |
-| `tools/` | make include, synthesis script and tool notes |
+| `scripts/` | the project's own checks |
+| `tools/` | make includes, synthesis script and tool notes |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `doc/` | specification, interface, review, integration notes, line map, flow notes |
-| `runs/` | table and records of the decisive runs |
+| `doc/` | specification, interface, review, integration notes, line map, flow notes, release notes |
+| `runs/` | table and records of the decisive runs, sign-off record |
 | `tests/cases/` | bad inputs for the project's own checks |
