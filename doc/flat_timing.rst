@@ -150,9 +150,16 @@ were written on run ``top-8``, whose figures were within a few ps of these.
      - 0
      - 43 s
 
-On top-8 every session found exactly one driver without parasitics (two on top-9), the unused carry
-output of a full adder in the top (``_43292_/CON``), and no register without
-a clock. Each session took about 2.2 GB on four threads, and the four sessions
+Every session finds no register without a clock, and a few drivers without
+parasitics, all of them unused carry outputs (``CON``) of full adders
+(``FAx1``) in the top. Synthesis keeps a full adder whose sum alone is read,
+and leaves its carry unconnected or on a net with no load. The router then
+draws no wire for it and the extraction writes no net, so there is nothing
+to annotate, and no path starts or ends there. The release build has two
+(``_44010_/CON`` on net ``_24098_``, which has no load, and ``_44407_/CON``,
+unconnected), top-9 had two and top-8 one (``_43292_/CON``). The limit of 10
+leaves room for a few more after a change of the netlist, and any other kind
+of unannotated driver counts against it as well. Each session took about 2.2 GB on four threads, and the four sessions
 took 2.5 minutes in all. The worst setup path ends in the top, from ``bret_valid``
 to ``u_return.ready``. The worst hold path at FF is a scan hop in the top,
 from ``u_egress`` to ``u_gather_column3``.

@@ -1,6 +1,7 @@
 include = ["signoff/srf_top.limits.toml", "signoff/srf_top.power.toml"]
 design = "design.json"
-# The top is 216,000 cells: each tool gets four times its usual time-out.
+# The top has 52,511 placed cells of its own and reads the eight slices (25,938 each) as hardened blocks,
+# about 260,000 cells in the whole block. Each tool gets four times its usual time-out.
 patience = 4
 
 # The layout folder under build/srf_top: final, or the routed top ahead of its repair round
