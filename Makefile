@@ -234,6 +234,23 @@ $(SLICE_VIEWS)/srf_slice.lef: $(SLICE_VIEWS)/srf_slice_SS.lib
 .PHONY: slice-views
 slice-views: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib $(SLICE_VIEWS)/srf_slice_TT.lib $(SLICE_VIEWS)/srf_slice.lef
 
+# Macro paths of the routed slice, one corner a session: slack into and out of the macros, the macro
+# gate's enable, and the macros' clock arrival against the registers' mean. MACRO_PATHS_STAGE names
+# another routed stage folder to compare with.
+MACRO_PATHS_STAGE ?= $(CURDIR)/$(SLICE)
+MACRO_PATHS_OUT ?= $(SLICE)/macro_paths
+
+.PHONY: slice-macro-paths
+slice-macro-paths: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib
+	mkdir -p $(MACRO_PATHS_OUT)
+	for corner in SS FF; do \
+	    env $(SLICE_TREE_ENV) STAGE_DIR=$(MACRO_PATHS_STAGE) CORNER=$$corner PREVIOUS=6_3_finish \
+	        MACRO_PATHS_OUT=$(abspath $(MACRO_PATHS_OUT)) \
+	        $(call pnr_session,$(MACRO_PATHS_OUT)/$$corner.log,$(SLICE_FLOW)/macro_paths.tcl) > /dev/null \
+	        || { tail -n 20 $(MACRO_PATHS_OUT)/$$corner.log; exit 1; }; \
+	done
+	cat $(MACRO_PATHS_OUT)/SS.tsv $(MACRO_PATHS_OUT)/FF.tsv
+
 # Pictures of the placed and the routed slice, drawn by OpenROAD's viewer without a display
 $(eval $(call content_stamp,$(SLICE)/picture_placed.md5,$(SLICE)/4_4_placed.def $(SLICE_FLOW)/picture.tcl))
 $(eval $(call content_stamp,$(SLICE)/picture_routed.md5,$(SLICE_FINAL)/srf_slice.def $(SLICE_FLOW)/picture.tcl))

@@ -199,12 +199,25 @@ module srf_slice_staging (
     wire sram_enable = direct_start | pending_start | reading | write_second | fill_start;
     wire sram_write = write_second | fill_start;
 
+    // Macro clock gate
+    // The macros charge their clock pin on every edge, enabled or not, so their clock stops in cycles
+    // with no access. The enable covers every term of sram_enable from registers alone, without the
+    // match result that ends the slice's longest path.
+    wire macro_clk;
+
+    srf_clock_gate u_macro_gate (
+        .clk         (clk),
+        .enable      (direct_request | pending_ready | reading | write_second | fill_waiting),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
+
     genvar macro;
 
     generate
         for (macro = 0; macro < 4; macro = macro + 1) begin : bank
             srf_sram u_sram (
-                .clk        (clk),
+                .clk        (macro_clk),
                 .enable     (sram_enable),
                 .write      (sram_write),
                 .address    (address),

@@ -156,3 +156,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 4
      - 0
      - 5,778
+   * - :doc:`slice-7-macro-gate`
+     - sign-off
+     - +74.6
+     - 0
+     - +10.3
+     - 27
+     - 0
+     - 5,933

@@ -80,3 +80,9 @@ input_ns = [0.0, 5.25]
 output_ns = [0.0, 5.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Power of release 1.1 on the workload at SS
+# The macro clock gate keeps the slice under it. A gate that never closes gives release 1.0's 22.7 mW.
+[[goal]]
+figure = "power_mw"
+max = 17

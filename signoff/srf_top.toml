@@ -64,3 +64,8 @@ reason = "LD-ID, TC and the reserved bit of the M2S request: one logical device 
 what = "unread_input"
 names = ["axil_wstrb", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "the registers are 8 bits wide and a write sets all of them, so byte strobes and the upper data bits are ignored, as the interface states"
+
+# Power of release 1.1 on the workload at SS, the slices included
+[[goal]]
+figure = "power_mw"
+max = 150

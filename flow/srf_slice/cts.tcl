@@ -46,29 +46,43 @@ proc on_free_branch {net} {
 switch $step {
     tree {
         # Macro clocks off the tree
-        # The tree builder gives the macros a tree of their own, clocked well apart from the registers
-        # around them, so their clock pins are taken off the net here and hung on the register tree below.
+        # The tree builder gives the macros and their clock gate a tree of their own, clocked well apart
+        # from the registers around them, so the gate's clock pin and the macros' clock pins are taken off
+        # their nets here and hung on the register tree below.
         set macro_clock_pins {}
+        set macro_gates {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} {
                 set iterm [$inst findITerm $macro_clock_pin]
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {[$driver isOutputSignal] && [lsearch -exact $macro_gates [$driver getInst]] < 0} {
+                        lappend macro_gates [$driver getInst]
+                    }
+                }
                 lappend macro_clock_pins $iterm
                 $iterm disconnect
             }
         }
+        if {[llength $macro_gates] != 1 || ![string match ICG* [[[lindex $macro_gates 0] getMaster] getName]]} {
+            utl::error FLW 41 "the macros' clocks come from [lmap inst $macro_gates {$inst getName}], not one clock gate"
+        }
+        set macro_gate [lindex $macro_gates 0]
+        [$macro_gate findITerm CLK] disconnect
 
         # Tree
         clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
             {*}$::env(CTS_OPTIONS)
 
-        # Macro clocks on the tree
-        # Each column of macros gets a buffer beside its clock pins, fed from the input net of the nearest
-        # leaf buffer on a branch without a clock gate, so the macros are clocked about as late as the
-        # registers next to them and never through a gate.
-        set columns {}
-        foreach iterm $macro_clock_pins {
-            dict lappend columns [lindex [pin_center $iterm] 0] $iterm
-        }
+        # Macro gate on the tree
+        # The gate stands between the macros' clock pins, and each column of macros gets a buffer behind it.
+        # The gate and a column buffer take about 135 ps at SS where a leaf buffer and the level above it
+        # take about 50, so the gate takes its clock macro_gate_levels levels above the nearest leaf buffer
+        # on a branch without a clock gate, and the macros are clocked about as late as the registers next
+        # to them.
+        set pin_x [lmap iterm $macro_clock_pins {lindex [pin_center $iterm] 0}]
+        set pin_y [lmap iterm $macro_clock_pins {lindex [pin_center $iterm] 1}]
+        set gate_x [expr {round([tcl::mathop::+ {*}$pin_x] / [llength $pin_x])}]
+        set gate_y [expr {round([tcl::mathop::+ {*}$pin_y] / [llength $pin_y])}]
         set free_leaves {}
         foreach inst [$block getInsts] {
             if {[string match BUF* [[$inst getMaster] getName]] && [clock_leaf $inst] && \
@@ -76,35 +90,55 @@ switch $step {
                 lappend free_leaves $inst
             }
         }
+        set nearest ""
+        set nearest_distance inf
+        foreach inst $free_leaves {
+            lassign [$inst getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $inst
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            utl::error FLW 40 "no leaf buffer on a free branch of the clock tree for the macros"
+        }
+        set feed [[$nearest findITerm A] getNet]
+        for {set level 0} {$level < $macro_gate_levels && [llength [$feed getBTerms]] == 0} {incr level} {
+            foreach driver [$feed getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set feed [[[$driver getInst] findITerm A] getNet]
+                }
+            }
+        }
+        [$macro_gate findITerm CLK] connect $feed
+        $macro_gate setLocation $gate_x $gate_y
+        $macro_gate setPlacementStatus PLACED
+        set gate_net [[$macro_gate findITerm GCLK] getNet]
+        $gate_net setSigType CLOCK
+        puts [format "macro gate: %s fed from %s, %d levels above %s, %.1f um away" [$macro_gate getName] \
+            [$feed getName] $level [$nearest getName] [microns $nearest_distance]]
+
+        # Macro clocks behind the gate
+        set columns {}
+        foreach iterm $macro_clock_pins {
+            dict lappend columns [lindex [pin_center $iterm] 0] $iterm
+        }
         set column_index 0
         dict for {x pins} $columns {
             set y [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [pin_center $iterm] 1}]] / [llength $pins]}]
-            set nearest ""
-            set nearest_distance inf
-            foreach inst $free_leaves {
-                lassign [$inst getLocation] leaf_x leaf_y
-                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-                if {$distance < $nearest_distance} {
-                    set nearest $inst
-                    set nearest_distance $distance
-                }
-            }
-            if {$nearest eq ""} {
-                utl::error FLW 40 "no leaf buffer on a free branch of the clock tree for the macros"
-            }
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] \
                 clkbuf_macros_$column_index]
             set net [odb::dbNet_create $block clknet_macros_$column_index]
             $net setSigType CLOCK
-            [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+            [$buffer findITerm A] connect $gate_net
             [$buffer findITerm Y] connect $net
             foreach iterm $pins {
                 $iterm connect $net
             }
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            puts [format "macro clocks: %d pins on %s, fed beside %s, %.1f um away" [llength $pins] \
-                [$net getName] [$nearest getName] [microns $nearest_distance]]
+            puts [format "macro clocks: %d pins on %s behind the gate" [llength $pins] [$net getName]]
             incr column_index
         }
         global_connect

@@ -45,6 +45,7 @@ set place_density 0.60
 
 # Clock tree
 set macro_clock_pin clk
+set macro_gate_levels 3
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
