@@ -384,13 +384,22 @@ slew at the clock pins, because sign-off allows 60 ps at the typical corner
 and the slow corner is always the slower one. Those two options are the
 router's own, so they live in ``tools/slice_layout.mk``.
 
-Left alone, the tree builder gives the four macros a tree of their own, and
-they would be clocked well apart from the registers that feed and read them.
-We take the macros' clock pins off ``clk`` before the tree is built. Once it
-stands, each column of macros gets a ``BUFx12f`` beside its two clock pins,
-fed from the input net of the nearest leaf buffer whose branch has no clock
-gate, so the macros are clocked with the registers around them and never
-through a gate.
+Left alone, the tree builder gives the four macros and their clock gate
+(``u_staging.u_macro_gate``) a tree of their own, and they would be clocked
+well apart from the registers that feed and read them. We take the gate's
+clock pin and the macros' clock pins off their nets before the tree is
+built. Once it stands, the gate is placed between the macros' clock pins and
+fed from the net three levels above the nearest leaf buffer whose branch has
+no other clock gate, here the root buffer's net. Each column of macros gets
+a ``BUFx12f`` beside its two clock pins, behind the gate. The gate and a
+column buffer take about 130 ps at SS where a leaf buffer and its parent
+take about 50, and feeding the gate from higher up makes up the difference.
+With the gate fed from one level above the leaf, as the column buffers were
+in release 1.0, the macros came 80 ps after the registers' mean. A larger
+gate (``ICGx5``) driving the four pins itself reached 330 ps of slew. The
+figures of the macro paths before and after are in
+``runs/slice-7-macro-gate.rst``, and ``make slice-macro-paths`` prints them
+for the routed slice.
 
 .. list-table::
    :header-rows: 1
@@ -399,18 +408,16 @@ through a gate.
    * - Figure
      - Slow corner, placement estimate
    * - sinks
-     - 6,022 scan flops and 80 clock gates, with 4 macros on their own two
-       buffers
+     - 6,022 scan flops and 80 clock gates, with the macros' gate and the
+       4 macros on their own two buffers
    * - clock buffers
-     - 552, 495 of them leaves, 4 to 6 levels
-   * - latency at the registers
-     - 194 to 217 ps
+     - 468, 420 of them leaves
+   * - macros' clock against the registers' mean arrival
+     - 2 to 4 ps early at SS, 13 to 14 ps early at FF (routed, extracted)
    * - skew
-     - 23 ps (the timer reads 57 ps with the derates)
+     - 17 ps at sign-off
    * - largest slew at a register
-     - 50 ps
-   * - clock wire
-     - 17,107 µm
+     - 31 ps at sign-off (typical corner)
 
 The clock gates are reached about 110 ps before the registers that they
 clock, which is normal for a gate at the root of its branch. Their enables

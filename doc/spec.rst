@@ -592,6 +592,20 @@ and 2 and runs as a trunk along the spine to each slice's ``clk`` pin and to
 the top's registers. The top's tree allows for the slice's own insertion
 delay from its timing view. SRAM clock pins hang on the register tree.
 
+From release 1.1 the four SRAM clock pins of a slice sit behind one clock
+gate in the staging buffer (``u_macro_gate``). The macro's Liberty charges
+1.345 pJ on every edge of ``clk``, 2.15 mW a macro at 800 MHz, whether
+``ce_in`` is high or not, while the slice's workload accesses the SRAM in
+about one cycle in nine. The gate's enable is the OR of the registered terms
+behind every SRAM access of the next edge: a read at the head of the request
+queue, a ready pending read, a read in its second SRAM cycle, the second
+beat of a fill and a fill line waiting to be written. It never uses the
+match result, which ends the slice's longest path, and ``ce_in`` is the
+same as before, so the gate takes away only the edges of idle cycles. Its
+test enable is ``scan_en``. The layout feeds the gate from high enough in
+the tree that the macros are clocked with the registers around them
+(:doc:`flow`).
+
 Power
 -----
 
