@@ -30,3 +30,9 @@ proc limits_only_repair {} {
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Tree on the named nets alone, with a bound on skew, that no later tree holds back
+# laypnr delays a tree that would arrive ahead of the rest (CTS-0957), which would undo an early branch.
+proc early_clock_tree {skew nets args} {
+    clock_tree_synthesis {*}$args -clk_nets $nets -max_skew $skew -no_tree_balance
+}
