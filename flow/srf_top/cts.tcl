@@ -9,11 +9,13 @@ estimate_parasitics -placement
 # The skew bound keeps the registers of every port path within the port check's window around the mean
 # arrival. The slices are sinks like the registers, and their clk pins are clocked early by the insertion
 # delay that their timing views give. A slice's clk pin can load its driver with several hundred fF (the
-# placed slice's view counts every flop), so the list goes up to BUFx24.
+# placed slice's view counts every flop), so the list goes up to BUFx24. The registers behind the west
+# ports then move to an early branch of their own (early_clock.tcl).
 set max_skew 50
 bounded_clock_tree $max_skew \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+source $::env(TOP_FLOW)/early_clock.tcl
 source $::env(TOP_FLOW)/scan_reorder.tcl
 write_def $out/4_1_tree.def
 

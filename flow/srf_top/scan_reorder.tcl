@@ -62,6 +62,21 @@ proc tail_pin {port} {
     }
 }
 
+# Whether a net is driven from another through repeaters alone
+proc behind_repeaters {net source} {
+    while {$net ne $source} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![repeater $driver]} { return 0 }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return 1
+}
+
 proc centre {object} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -105,6 +120,22 @@ proc leaf_changes {flops} {
     return $changes
 }
 
+# Leaves of the early branch go last in a chain, since a hop from an early flop to a normal one loses hold by
+# the advance. The chain then leaves the early group only at its scan output.
+proc early_last {places groups} {
+    set normal {}
+    set early {}
+    foreach place $places {
+        set flop [lindex [dict get $groups [lindex $place 0]] 0]
+        if {[info exists ::early_registers] && [string map {\\ {}} [$flop getName]] in $::early_registers} {
+            lappend early $place
+        } else {
+            lappend normal $place
+        }
+    }
+    lmap part [list $normal $early] { expr {[llength $part] ? $part : [continue]} }
+}
+
 # A chain must not end on the first stage of a reset synchronizer, which samples a port.
 proc first_stage {flop} {
     regexp {^u_reset\.(core|ctl)_sync\\?\[0\\?\]} [$flop getName]
@@ -124,11 +155,19 @@ proc reorder_chain {port} {
         set pin [next_scan_pin [[$flop findITerm QN] getNet]]
     }
     set tail [tail_pin $scan_out]
-    if {$head eq "" || [$tail getNet] ne [[[lindex $flops end] findITerm QN] getNet]} {
+    if {$head eq "" || ![behind_repeaters [$tail getNet] [[[lindex $flops end] findITerm QN] getNet]]} {
         puts "scan chain $port: not traced to its output, left as it is"
         return
     }
     set head_net [$head getNet]
+
+    # A scan output behind repeaters that logic shares keeps its last flop, and the flops before it are
+    # ordered again.
+    set kept {}
+    if {[$tail getNet] ne [[[lindex $flops end] findITerm QN] getNet]} {
+        set kept [lindex $flops end]
+        set flops [lrange $flops 0 end-1]
+    }
 
     # New order, leaf by leaf
     set groups {}
@@ -149,12 +188,17 @@ proc reorder_chain {port} {
         lappend places [list $net [list [expr {$x / $n}] [expr {$y / $n}]]]
     }
     set ordered {}
-    foreach net [nearest_first $places $start] {
+    foreach part [early_last $places $groups] {
         set here [expr {[llength $ordered] ? [centre [lindex $ordered end]] : $start}]
-        set members [lmap flop [dict get $groups $net] { list $flop [centre $flop] }]
-        lappend ordered {*}[nearest_first $members $here]
+        foreach net [nearest_first $part $here] {
+            set here [expr {[llength $ordered] ? [centre [lindex $ordered end]] : $start}]
+            set members [lmap flop [dict get $groups $net] { list $flop [centre $flop] }]
+            lappend ordered {*}[nearest_first $members $here]
+        }
     }
-    if {[first_stage [lindex $ordered end]]} {
+    if {$kept ne ""} {
+        lappend ordered $kept
+    } elseif {[first_stage [lindex $ordered end]]} {
         set ordered [linsert [lrange $ordered 0 end-2] end [lindex $ordered end] [lindex $ordered end-1]]
     }
 
@@ -170,8 +214,10 @@ proc reorder_chain {port} {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-    $tail disconnect
-    $tail connect $previous
+    if {$kept eq ""} {
+        $tail disconnect
+        $tail connect $previous
+    }
 
     # Repeaters that served the old hops alone
     foreach net [lsort -unique $old_nets] {
@@ -189,7 +235,7 @@ proc reorder_chain {port} {
         }
     }
     puts [format "scan chain %d: %d flops, %d leaf changes before and %d after" $port [llength $ordered] \
-        [leaf_changes $flops] [leaf_changes $ordered]]
+        [leaf_changes [concat $flops $kept]] [leaf_changes $ordered]]
 }
 
 for {set port 160} {$port <= 193} {incr port} {
