@@ -317,6 +317,30 @@ test-check-floorplan: $(SLICE)/4_2_global.def
 	grep -q 'orientation' $(TEST_OUT)/rotated/check.log
 	@echo "PASS: the turned macro failed the floorplan check"
 
+# Hold buffers of the routed top by group, read from its DEF: the west ports and the early group's edge
+# together may hold at most HOLD_LIMIT. The fault case holds four of them, and fails at a limit of 3.
+HOLD_LIMIT ?= 300
+HOLD_DEF ?= $(TOP)/6_1_eco.def
+HOLD_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HOLD_DIR := build/checks/hold
+
+.PHONY: hold-check hold-check-fault
+hold-check:
+	mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_buffers.py --def $(HOLD_DEF) --lef $(HOLD_CELL_LEFS) $(TOP_SLICE_LEF) \
+	    --limit $(HOLD_LIMIT) --classes 12 | tee $(HOLD_DIR)/$(TOP_RUN).log
+
+hold-check-fault:
+	mkdir -p $(HOLD_DIR)
+	if python3 scripts/hold_buffers.py --def tests/cases/hold_buffers.def --lef $(HOLD_CELL_LEFS) --limit 3 \
+	    > $(HOLD_DIR)/fault.log; then echo "FAIL: the check passed four hold buffers at a limit of 3"; exit 1; fi
+	grep -q '^HOLD FAIL west ports and early edge: 4 buffers, at most 3$$' $(HOLD_DIR)/fault.log
+	for group in "west ports  *3" "early edge  *1" "scan  *2" "elsewhere  *1"; do \
+	    grep -Eq "^$$group buffers" $(HOLD_DIR)/fault.log || { echo "FAIL: no line '$$group'"; exit 1; }; \
+	done
+	@echo "PASS: the fault case failed the hold check, each buffer in its group"
+
 .PHONY: clean-slice
 clean-slice:
 	rm -rf $(SLICE)
