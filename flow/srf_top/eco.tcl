@@ -20,6 +20,10 @@ if {[info exists ::env(TOP_ECO_SPEF)] && $::env(TOP_ECO_SPEF) ne ""} {
 }
 stage_reports 6_1_before
 
+# Early branch, trimmed by Vt alone on the extracted wires, so that no cell changes its size
+source $::env(TOP_FLOW)/early_trim.tcl
+early_trim 55.0 3.0 0
+
 # Repair
 # New and resized cells need room, so the fillers go first. Repairs add cells in the rows without moving
 # the rest, and the changed nets are routed again from what is left of their wires. Hold is repaired to

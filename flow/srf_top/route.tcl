@@ -19,6 +19,13 @@ if {$::env(TOP_ROUTE_STEP) eq "global"} {
     estimate_parasitics -global_routing
     stage_reports 5_1_routed
     global_route -start_incremental
+
+    # Early branch, trimmed again on the global routes
+    # The routes load the long trunk less than the placement's estimate does, which put the branch up to 20 ps
+    # further ahead at SS.
+    source $::env(TOP_FLOW)/early_trim.tcl
+    early_trim 55.0 3.0 1
+    estimate_parasitics -global_routing
     repair_design
     repair_timing -setup -setup_margin 5
     repair_missed_hold 2

@@ -93,8 +93,8 @@ $(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST) $(TOP_FLOW)/scan_replace.tc
 $(eval $(call top_stage,2_3_pdn,$(TOP)/2_1_floorplan.odb $(TOP_COMMON),$(TOP_FLOW)/pdn.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_1_floorplan.odb))
 $(eval $(call top_stage,3_4_placed,$(TOP)/2_3_pdn.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON),$(TOP_FLOW)/place.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_3_pdn.odb))
 $(eval $(call top_stage,3_5_groute,$(TOP)/3_4_placed.odb $(TOP_FLOW)/spine_crossings.tcl $(TOP_COMMON),$(TOP_FLOW)/route_check.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb))
-$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb $(TOP_FLOW)/early_clock.tcl $(TOP_FLOW)/scan_reorder.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/cts.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb $(TOP_SCENE_ENV)))
-$(eval $(call top_stage,5_1_grt,$(TOP)/4_1_cts.odb $(TOP_FLOW)/spine_crossings.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/4_1_cts.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=global))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb $(TOP_FLOW)/early_clock.tcl $(TOP_FLOW)/early_trim.tcl $(TOP_FLOW)/scan_reorder.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/cts.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb $(TOP_SCENE_ENV)))
+$(eval $(call top_stage,5_1_grt,$(TOP)/4_1_cts.odb $(TOP_FLOW)/early_trim.tcl $(TOP_FLOW)/spine_crossings.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/4_1_cts.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=global))
 $(eval $(call top_stage,5_2_route,$(TOP)/5_1_grt.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_1_grt.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=detail))
 $(eval $(call top_stage,5_3_fill,$(TOP)/5_2_route.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/fill.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_2_route.odb $(TOP_SCENE_ENV) TOP_TREE=1))
 
@@ -116,7 +116,7 @@ $(TOP_ECO_INPUT)/srf_top.def: $(TOP)/5_3_fill.odb
 $(TOP_ECO_SIGNOFF)/parasitics/SS.spef $(TOP_ECO_SIGNOFF)/parasitics/FF.spef &: $(TOP_ECO_INPUT)/srf_top.def
 	signoff run signoff/srf_top.toml --only parasitics -D layout=$(TOP_RUN)/eco_input -j 4 --out $(TOP_ECO_SIGNOFF)
 
-$(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef) $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_3_fill.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)))
+$(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb $(TOP_FLOW)/early_trim.tcl $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef) $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_3_fill.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)))
 
 # Final views for sign-off: DEF, netlist and GDS, from the repair round on the routed top, or from another
 # stage named by TOP_LAST
