@@ -182,6 +182,13 @@ last flop's output, and repeaters that served only the old hops are removed.
 In run ``top-8`` the reorder cut the hops between two leaves from 7,639 to
 1,564, and the tree step added 2,759 hold buffers, against 4,684 in ``top-7``.
 
+Where a chain's scan output hangs behind repeaters that logic shares, the last
+flop keeps its place and the flops before it are ordered again. Until release
+1.1 such chains were left as stitched, 20 of the 34 in run ``base``. The
+leaves of the early branch go last in each chain, so that a chain leaves the
+early group only at its scan output, since a hop from an early flop to a
+normal one loses hold by the advance.
+
 .. list-table::
    :header-rows: 1
 
@@ -219,7 +226,7 @@ Stages
      - ``route_check.tcl``
      - ``3_5_groute``, congestion report, nets across the spine
    * - ``top-cts``
-     - ``cts.tcl``, ``scan_reorder.tcl``
+     - ``cts.tcl``, ``early_clock.tcl``, ``scan_reorder.tcl``
      - ``4_1_tree.def`` (the tree alone), ``4_1_cts``
    * - ``top-groute``
      - ``route.tcl`` (global)
@@ -322,6 +329,67 @@ minimum of 0 ps against the mean arrival, and with the derates of 5% each way
 an input that goes through one buffer to a register misses hold by about
 55 ps at SS. Of the 2,832 hold buffers in the final layout of run ``top-8``,
 2,585 serve the inputs ``bret_data`` and ``m2s_req``.
+
+Early branch
+~~~~~~~~~~~~
+
+From release 1.1 the registers behind the west ports are clocked ahead of the
+mean from a branch of their own, which ``early_clock.tcl`` builds once the
+tree stands. The group is found from the ports. It holds the registers that
+``m2s_*`` and ``bret_*`` reach first (592: the ingress and return input
+registers with ``ready``, ``head_valid``, ``in_valid`` and
+``evt_opcode_drop``), and the registers of the same unit that these alone
+load (583: the parking register and the steering register). The centre
+register, the credit counters and the return pins of slices 0, 1, 4 and 5
+stay on the tree, and their hops from the group are long. The group's four
+clock gates get trees of their own, built again with a bound of 5 ps. A trunk
+of ``BUFx16f`` buffers, one every 70 µm, runs to them from the output of the
+root buffer, where every path of the tree still shares its cells, and the
+tree builder balances the gates and the five ungated registers below it.
+
+The trunk comes out 64 to 88 ps ahead of the mean at SS. The branch is then
+trimmed one cell at a time, nearest the register first: a cell takes the next
+Vt or buffer size where that brings the registers nearer a band of 52 to
+55 ps ahead at SS (``early_trim.tcl``). RVT slows a cell about twice as much
+at SS as at FF, so the trim keeps much of the advance at FF, where hold is
+judged. The global routes and the extraction load the long trunk less than
+the placement's estimate, which put the branch 6 to 20 ps further ahead at
+SS, so ``route.tcl`` trims it again on the global routes and ``eco.tcl`` on
+the extracted wires, there by Vt alone, because no cell may change its size
+once the fillers stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Early branch, run ``early-2`` after the repair round
+     - SS
+     - FF
+     - Bound
+   * - mean arrival
+     - 369.0 ps
+     - 235.2 ps
+     -
+   * - the group ahead of the mean
+     - 49.6 to 57.5 ps
+     - 26.0 to 39.4 ps
+     - 62.5 ps at sign-off
+   * - hold, first hop out of the group (``u_ingress.req_valid[0]``)
+     -
+     - +21.4 ps
+     -
+
+Hold at the ports needs more than that at FF. With the port's input buffer
+as its only cell, a bit needs its register about 31 to 33 ps ahead of the
+mean at FF for 5 ps of hold. At SS the bound of sign-off (5% of the period)
+caps the same register at 62.5 ps, and no mix of Vt in the branch gives both
+with the branch's spread at FF. ``bret_data`` still takes about one hold
+buffer a bit, where release 1.0 had four or five, and the west ports hold 662
+in all against 2,746 (``runs/top-11-early-clock.rst``).
+
+``reports.tcl`` reports the group at every stage from the tree on: its
+offsets from the mean at SS and FF, the worst hold from the group into the
+rest at FF in both modes, and the worst setup into the group at SS.
 
 Routing
 -------
@@ -511,6 +579,7 @@ Global route overflows the router's reserve between columns 2 and 3 and at
 the east end, and the spine carries about 2,780 nets at its worst cut
 against the plan's 1,710 (DR-9). Detailed routing ends with no marker.
 
-Of the top's hold buffers, 2,479 sit on ``bret_data`` and 227 on
-``m2s_req`` at the west end (R3-2 in :doc:`design_review`). They take
-205 µm² and 0.23 mW, and are listed in the README to recover after release.
+Of the top's hold buffers in release 1.0, 2,479 sat on ``bret_data`` and 227
+on ``m2s_req`` at the west end (R3-2 in :doc:`design_review`). With the early
+branch the west ports hold 662 and the top 1,051 in all, against a target of
+300 at the west ports and the branch's edge (``make hold-check``).

@@ -164,3 +164,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 27
      - 0
      - 5,933
+   * - :doc:`top-11-early-clock`
+     - repair round, flow's extraction
+     - +65.7
+     - 0
+     - +5.1
+     - 516
+     - 0 router markers
+     - 93,953

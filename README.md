@@ -64,14 +64,15 @@ figure and cause:
 
 - **The top's release run.** `signoff run --release` has passed at the slice
   and has not been run at the top, for the reason given above.
-- **Hold buffers at the west ports.** 2,479 hold buffers sit on `bret_data`
-  and 227 on `m2s_req`, 205 um2 and 0.23 mW of the top's own 10.8 mW. The
-  port budgets have a minimum of 0 ps against the mean clock arrival, and the
-  5% derates on about 375 ps of tree leave each input about 40 ps short.
-  Clocking the west port registers about 40 ps early from their own branch
-  of the tree would remove most of them within sign-off's 62.5 ps bound on
-  port registers. The west end routes and meets timing as it is, so this is
-  area and power to recover after release (R3-2 in `doc/design_review.rst`).
+- **Hold buffers at the west ports.** Release 1.0 has 2,479 hold buffers on
+  `bret_data` and 227 on `m2s_req`. The port budgets have a minimum of 0 ps
+  against the mean clock arrival, and the 5% derates on about 375 ps of tree
+  leave each input about 40 ps short. Release 1.1 clocks the west port
+  registers from an early branch of the tree, 50 to 57.5 ps ahead of the mean
+  at SS: run `early-2` has 662 hold buffers at the west ports and 1,051 in
+  the top, on the flow's extraction and without sign-off
+  (`runs/top-11-early-clock.rst`). The target of 300 is not met, because at
+  FF the branch is 26 to 39 ps ahead where most bits need 31 to 33 ps.
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
   between columns 2 and 3 and at the east end, and detailed routing ends
@@ -112,7 +113,8 @@ sign-off command. Rumur (Debian package `rumur`) runs the protocol models.
 | `make handoff handoff-check` | the views for the chip in `build/handoff/`, read back against the routed levels (`doc/integration.rst`) |
 | `make own-checks flat-timing` | scan shift through every chain, the target and hit-latency checks, and flat timing, on the routed levels |
 | `make xcheck line-map tests` | the four-state reset check, the line map check, the floorplan check and the withdrawn-shape stop |
-| `make own-checks-fault xcheck-fault line-map-fault handoff-check-fault` | each own check on its bad input from `tests/cases/`, which it must fail |
+| `make hold-check TOP_RUN=NAME` | the routed top's hold buffers by group (west ports, early group's edge, scan, elsewhere), failing above `HOLD_LIMIT` (300) at the west ports and the early edge together |
+| `make own-checks-fault xcheck-fault line-map-fault handoff-check-fault hold-check-fault` | each own check on its bad input from `tests/cases/`, which it must fail |
 | `make ci-flow` | the slice through global placement, its checks and the equivalence proof |
 | `make model` | the Murphi models of the entry protocol (outside CI, about 5 minutes) |
 
