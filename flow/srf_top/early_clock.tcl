@@ -167,13 +167,11 @@ foreach unit $early_units {
 set x1 [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
 set y1 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
 set hops [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / (70.0 * $early_dbu))))}]
-set early_trunk {}
 set net $trunk_tap
 for {set hop 0} {$hop <= $hops} {incr hop} {
     set x [expr {$x0 + ($x1 - $x0) * $hop / $hops}]
     set y [expr {$y0 + ($y1 - $y0) * $hop / $hops}]
     set net [early_buffer early_trunk_$hop BUFx16f_ASAP7_75t_L $net $x $y]
-    lappend early_trunk [$early_block findInst early_trunk_$hop]
 }
 set early_net $net
 foreach unit $early_units {
