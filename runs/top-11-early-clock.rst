@@ -93,19 +93,19 @@ and hold at FF from the last stage report of each run, offsets from
    * - west port registers ahead of the mean, SS
      - up to 17.0 ps
      - 56.8 to 65.0 ps
-     - 49.6 to 57.5 ps
+     - 50.0 to 57.2 ps
    * - west port registers ahead of the mean, TT
      - up to 14.7 ps
-     - up to 49.3 ps
-     - not read
+     - 40.0 to 49.3 ps
+     - 35.5 to 46.1 ps
    * - west port registers ahead of the mean, FF
      - up to 12.8 ps
      - 29.4 to 40.4 ps
-     - 26.0 to 39.4 ps
+     - 26.0 to 39.5 ps
    * - other port registers from the mean, worst corner
      - 17.0 ps (SS)
      - 61.1 ps (SS), a parking flop at a scan output
-     - not read
+     - 54.4 ps (SS), a parking flop at a scan output
    * - hold at FF, first hop out of the group (``u_ingress.req_valid[0]``)
      -
      - +22.0 ps
