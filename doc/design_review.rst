@@ -7,7 +7,9 @@ through it step by step, recomputed its budgets and reported only the faults
 they could show with a failing case (DR-1 to DR-10). The plan was fixed, and
 a second reading of the fixed plan found the cases R2-1 to R2-5. The fixes
 are written into :doc:`spec` and :doc:`interface`. A reading of the routed
-top and its sign-off gave R3-1 and R3-2, which concern the layout.
+top and its sign-off gave R3-1 and R3-2, which concern the layout. The plan
+of release 1.1 (the macros' clock gate and the early branch for the west
+port registers) was read the same way, which gave R11-1 to R11-4.
 
 The bench runs named below are those of :doc:`verification`. Results are
 from the bench on the RTL through the sign-off command, the slice's whole
@@ -200,3 +202,58 @@ final netlists), the protocol models, and the top's run top-8.
        README to recover after release.
      - top sign-off (``clocks``, ``power``)
      - open, listed
+   * - R11-1
+     - A west port bit (``bret_data[0]``) clocked 40 ps early at SS gains
+       42 ps with the derate against a shortfall of 40 ps, 2 ps under the
+       5 ps margin. At FF the advance, the derate and the hold time shrink
+       with the tree, and the 8 ps hold uncertainty does not, so the bit
+       misses by about 3 ps and its buffers come back.
+     - serious
+     - The advance is sized at FF and the branch trimmed to 50 to 57 ps
+       ahead of the mean at SS, inside the 62.5 ps bound. At FF it lies 26
+       to 39 ps ahead on 1.0's slice views and 23 to 37 ps on 1.1's, where
+       most ``bret_data`` bits need 31 to 33 ps. The west ports and the
+       early edge keep 667 buffers (``runs/top-11-early-clock.rst``) and
+       1,159 on the 1.1 slice (``runs/top-12-release-1.1.rst``), against
+       2,706 in 1.0 and the target of 300.
+     - ``make hold-check``, port offsets at SS, TT and FF in the flow, top
+       sign-off hold and ``clocks`` (not yet run on the branch)
+     - open, target missed
+   * - R11-2
+     - The parking register (525 bits) and the first request register
+       (80 bits) load from the port registers through one mux beside them.
+       With the launch 23 to 31 ps earlier at FF, a hop that had about
+       20 ps of hold in 1.0 goes to -3 to -11 ps, and the buffers move one
+       stage in.
+     - serious
+     - The registers that the port registers alone load join the early
+       group (583 of them), so the first hop out of it is a long one. Its
+       worst is ``u_ingress.req_valid[0]`` at +21.4 ps at FF (+18.9 ps on
+       the 1.1 slice), and 5 hold buffers sit at the group's edge (8).
+       Flat timing on the 1.1 layout holds +2.6 ps at FF, with its worst
+       path elsewhere.
+     - hold at FF on the flow's extraction, ``make hold-check``, ``make
+       flat-timing`` on top-12
+     - fixed in the flow, not signed off
+   * - R11-3
+     - In shift, a chain that leaves the early group has one hop from an
+       early Q to a normal SI that loses the same margin.
+     - minor
+     - The early flops go last in each chain that holds them, so a chain
+       leaves the group only at its scan output. The worst shift hold out
+       of the group is +31.9 ps at FF, at ``bret_ready``.
+     - shift hold at FF on the flow's extraction; scan shift and sign-off
+       not yet run on the branch
+     - fixed in the flow, not signed off
+   * - R11-4
+     - A mutant that holds the macro gate's enable high changes no output,
+       so the bench cannot catch it.
+     - minor
+     - No change to the bench. The mutant check sets such a mutant aside
+       (none fell on the enable in the slice's draws), and the slice's
+       power goal of 17 mW in ``signoff/srf_slice.toml`` fails if the gate
+       stays open: the slice without the gate, as in release 1.0, takes
+       22.7 mW, and with it 15.45 mW.
+     - slice sign-off ``mutants``, ``power`` and ``goals``
+     - covered
+

@@ -41,6 +41,15 @@ which sit behind the divider's gate, and it must align to ``ctl_phase``. It
 changes its outputs only just after a ``clk`` edge at which it samples
 ``ctl_phase`` high, since those are the ``ctl_clk`` edges.
 
+From release 1.1 the registers behind ``m2s_*`` and ``bret_*`` at the west
+end, and the registers that they alone load, take their clock from an early
+branch of the top's tree, about 50 to 57 ps ahead of the mean at SS and 26
+to 39 ps at FF on the flow's timing. That keeps the inputs' hold without
+buffers. The budgets still count from the mean arrival, and these registers
+stay inside sign-off's bound of 62.5 ps from it, so nothing changes for the
+chip. Inside each slice the four macros' clock pins sit behind one clock
+gate that is open only in cycles with an SRAM access.
+
 In shift mode ``clk`` carries the 100 MHz scan clock.
 
 Resets
