@@ -76,9 +76,29 @@ record compared::
     SIGNOFF PASS srf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 It took 35 minutes at ``-j 4`` beside the top's run, with 4.8 GB at most in
-one process. The top's release run has not been run: the top had no record
-before this run, and a release run, which compares with it, takes another
-two and a half hours.
+one process.
+
+The top's release run (``signoff run signoff/srf_top.toml --release -j 10
+--out build/signoff/srf_top_release``) ran afterwards on the same build, in
+the same clone (then at c1dbbd4, the first commit with the top's row in
+``runs/signoff.csv``; the commits after e768639 change no input of the
+build). It passed, with the record compared::
+
+    PASS  drc          3 of 3 items passed, 3852 s
+    PASS  slack        36 of 36 items passed, 4766 s
+    PASS  clocks       13 of 13 items passed, 8214 s
+    PASS  ir           2 of 2 items passed, 8602 s
+    PASS  routing      6 of 6 items passed, 9363 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS srf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 2 h 36 min at ``-j 10``, with 21.1 GB at most in one process, while
+the slice's layout and sign-off runs of the next release shared the machine.
+Its figures equal those of the release build's run (setup +87.5 ps, hold
++5.07 ps, 192.52 mW). A release run writes no record, and
+``runs/signoff.csv`` is as the release build left it.
 
 Figures
 -------
@@ -129,12 +149,45 @@ withdrawn-shape target of that commit read four netlists, and the version
 that also reads the two hand-off netlists (3a732ef) passed on the same build
 afterwards.
 
+Second DRC draw
+---------------
+
+The DRC deck runs on a sample of each layout's windows, drawn by the
+command. A second draw (``--only drc --seed 2``) ran on the same build at
+both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Level
+     - Release build's draw
+     - Seed 2
+     - Result of seed 2
+   * - ``srf_slice``
+     - 36 of 117 windows
+     - 36 of 117 windows, 12 of them also in the first draw, so 60 of
+       117 have been checked
+     - PASS, no violation, 16,806 markers in the 11 rules that stock
+       blocks break too (18 min at ``-j 3``)
+   * - ``srf_top``
+     - 314 of 1,568 windows
+     - 314 of 1,568 windows, about 188 of them also in the first draw, so
+       about 438 of 1,568 have been checked
+     - PASS, no violation, 262,854 markers in the 14 rules that stock
+       blocks break too (82 min at ``-j 6``, 6.8 GB at most)
+
+The command lists no window by position, so the windows are told apart by
+where the shapes of each window's layout lie, on the grid of 13 by 9
+windows (slice) and 56 by 28 (top). The shared counts are therefore close
+but not exact. The two draws share more of the top's windows than a draw
+of one window in five at random would, so the command's draw is not
+uniform there.
+
 Not run or not judged
 ---------------------
 
-* The top's release run, as above.
-* The DRC deck reads a sample of windows (314 of the top's 1,568 and the
-  slice's own sample). Other draws (``--seed``) have not been run.
+* The DRC deck has read 60 of the slice's 117 windows and about 438 of the
+  top's 1,568 in the two draws. The others are unchecked.
 * The memory macro is a black box in DRC and LVS, and its timing is a
   typical view at every corner.
-
