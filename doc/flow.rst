@@ -369,7 +369,8 @@ little.
 .. figure:: figures/srf_slice_placed.png
    :width: 90%
 
-   The placed slice with its M6 straps, drawn by ``make slice-picture``. The
+   The placed slice of run ``slice-7`` (release 1.1) with its M6 straps,
+   drawn by ``make slice-picture``. The
    macros are in the middle with the channel between them, and the pins run
    along the top edge.
 
@@ -519,8 +520,8 @@ datatype 251 and their labels on datatype 2, as the platform's map gives them.
 .. figure:: figures/srf_slice_routed.png
    :width: 90%
 
-   The signal and clock wires of the routed slice on M2 to M6, drawn by
-   ``make slice-picture`` without the supply nets. The dark rows across the
+   The signal and clock wires of the routed slice of run ``slice-7`` (release
+   1.1) on M2 to M6, drawn by ``make slice-picture`` without the supply nets. The dark rows across the
    die are the tracks of the M6 straps, and the pins run along the top edge.
 
 Views

@@ -27,7 +27,7 @@ alone.
 .. figure:: figures/srf_top_placed.png
    :width: 100%
 
-   The placed top of run ``top-8``, drawn by ``make top-picture`` with the
+   The placed top of run ``top-12`` (release 1.1), drawn by ``make top-picture`` with the
    placement density (bright is dense). The south row is slices 0 to 3, the
    north row slices 4 to 7, and the top's cells lie in the spine, most of them
    in its east half.
@@ -423,9 +423,8 @@ repairs on this flow's extraction instead. On run ``top-10`` the round took
 .. figure:: figures/srf_top_routed.png
    :width: 100%
 
-   The routed top of the release build (run ``base`` of ``make signoff`` at
-   commit e768639, the same layout as ``top-10``), drawn by
-   ``make top-picture``. Most of the
+   The routed top of run ``top-12``, the release 1.1 layout at commit
+   8212509 (not yet signed off), drawn by ``make top-picture``. Most of the
    spine's wiring shows as M7 (pink), which lies on top. The south pins run up
    M7 over slices 1 and 2, where the slices leave M7 free.
 

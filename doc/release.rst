@@ -9,9 +9,8 @@ checkout of that commit, recorded in ``runs/release-1.0.rst``.
 
 The design is signed off. The ``make signoff`` run gave SIGNOFF PASS at
 ``srf_slice`` and at ``srf_top``, and every check of our own passed on the
-same build. The slice's release run (``signoff run --release``) passed as
-well. The top's release run has not been run, and is the one open step of
-the release (see below).
+same build. Both levels then passed their release runs (``signoff run
+--release``) on that build, with the record compared.
 
 Sign-off
 --------
@@ -27,8 +26,8 @@ Sign-off
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 29 passed, record compared (19 of 19)
    * - ``srf_top``
-     - SIGNOFF PASS
-     - not run
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed, record compared (19 of 19)
 
 Figures against the targets
 ---------------------------
@@ -120,10 +119,6 @@ Open items
 Nothing is on ``signoff/pending``. These items stand open, each with its
 figure and cause:
 
-* The top's release run (``signoff run --release``) has not been run. The
-  top's figures were first recorded by the release build's own run, and a
-  release run, which compares with the record, takes another two and a half
-  hours.
 * 2,479 hold buffers on ``bret_data`` and 227 on ``m2s_req`` at the west
   ports take 205 µm² and 0.23 mW, against a minimum budget of 0 ps at the
   mean clock arrival with 5% derates on about 375 ps of tree (R3-2 in
@@ -135,5 +130,67 @@ figure and cause:
   (:doc:`spec`, first estimates).
 * Figures that rest on the memory's typical-only timing view or its empty
   GDS are estimates, as listed above.
-* The sign-off command's DRC reads a sample of windows (314 of the top's
-  1,568). Other draws have not been run.
+* The sign-off command's DRC reads a sample of windows. With a second draw
+  (``--seed 2``) on the same build, 60 of the slice's 117 windows and
+  about 438 of the top's 1,568 have been checked, with no violation in
+  either draw (``runs/release-1.0.rst``).
+
+Release 1.1, in progress
+========================
+
+Release 1.1 recovers power and area without a change of function, ports,
+hit latency, throughput, outline or locked limits. It adds a clock gate
+ahead of each slice's four macros, which the macro's Liberty charges on
+every clock edge, and clocks the west port registers of the top from an
+early branch of the tree, so that their inputs keep hold without buffers.
+It is not released: the top has not been signed off on it, and the release
+runs have not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Figure
+     - 1.0
+     - 1.1 target
+     - 1.1 so far
+   * - slice power at SS on the workload
+     - 22.7 mW
+     - at most 17 mW
+     - 15.45 mW, slice sign-off PASS (``runs/slice-7-macro-gate.rst``)
+   * - block power at SS on the workload
+     - 192.5 mW
+     - at most 150 mW
+     - 134.7 mW, each slice at 15.45 mW (top sign-off ``power`` alone,
+       ``runs/top-12-release-1.1.rst``)
+   * - hold buffers at the west ports and the early edge
+     - 2,706
+     - at most 300
+     - 1,159, missed (``runs/top-12-release-1.1.rst``)
+   * - top hold at FF
+     - +5.1 ps
+     - at least +5 ps
+     - -0.83 ps on one scan input, setup +94.7 ps (top sign-off ``slack``
+       alone), because top-12's repair round ran on the flow's extraction
+   * - slice setup and hold
+     - +67.7, +11.0 ps
+     - not negative
+     - +74.6, +10.3 ps
+   * - flat timing, setup at SS and hold at FF
+     - +77.5, +4.3 ps
+     - not negative
+     - +80.1, +2.6 ps
+
+Open items of 1.1:
+
+* The top's whole sign-off run on the 1.1 layout, its repair round on
+  sign-off's extraction, and then ``make signoff`` from a clean checkout
+  with ``--record`` and ``signoff run --release`` at both levels.
+* The west ports' target, missed on the first approach: the branch gains
+  only 23 to 37 ps at FF while it is held inside the 62.5 ps bound at SS
+  (R11-1 in :doc:`design_review`).
+* The 1.1 slice's area grew by 156 µm² (3.6%), mostly hold buffers on the
+  ``ret_data`` inputs, and the top's early branch left three leaf buffers of
+  the tree with no load.
+* The slice's equivalence proof in CI runs with the checker's control rule
+  off since the gate was added (``tools/README.rst``).

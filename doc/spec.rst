@@ -622,6 +622,15 @@ shared out as 1.0% for the slice and 1.5% for the top. At 0.63 V that is
 the larger share because it carries the current of all eight slices from
 the bumps. The macros alone draw 4 × 3 mW / 0.63 V = 19 mA in each slice.
 
+Power on the workload at SS is an estimate, because the macro's power is
+only what its typical-only Liberty and the stated 3 mW a macro give. In
+release 1.0 a slice took 22.7 mW, 21.1 mW of it in the four macros (2.15 mW
+a macro on ``clk`` edges, 3 mW stated, 0.13 mW leakage), and the block
+192.5 mW with its eight slices. With the macros' clock gate of release 1.1
+the macros' clock power falls to the share of cycles with an access (11% on
+the slice's workload), and a slice takes 15.45 mW. The targets of 1.1 are at
+most 17 mW a slice and 150 mW for the block.
+
 Scan
 ----
 

@@ -172,3 +172,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 516
      - 0 router markers
      - 93,953
+   * - :doc:`top-12-release-1.1`
+     - repair round; sign-off slack and power alone
+     - +94.7
+     - 0
+     - -0.8
+     - 362
+     - 0 router markers
+     - 94,001

@@ -9,19 +9,25 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 <img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of the release build (`make signoff` at commit
-e768639, run `base`, the same layout as run top-10 in
-`runs/top-10-signoff-eco.rst`), with signal routing on M1 to M7 over the
-eight slice abstracts.
+The picture is the routed top of run top-12, the release 1.1 layout at
+commit 8212509, which is not yet signed off (`runs/top-12-release-1.1.rst`),
+with signal routing on M1 to M7 over the eight slice abstracts. Release
+1.0's routed top looks the same at this scale.
 
-**Status: signed off.** One `make signoff` in a new clone with an empty
-build folder, at commit e768639, gave SIGNOFF PASS at `srf_slice` and at
-`srf_top`, and every check of our own passed on the same build
-(`runs/release-1.0.rst`, which also notes that the clone was moved from
-895a6ec to e768639 before the top's repair round). The slice also passed
-its release run (`signoff run --release`). The top's release run has not
-been run: the top's figures were first recorded by this run, and a release
-run, which compares with the record, takes another two and a half hours.
+**Status: release 1.0 signed off; release 1.1 in progress, not signed
+off.** Release 1.0 is commit e768639. One `make signoff` in a new clone with
+an empty build folder at that commit gave SIGNOFF PASS at `srf_slice` and at
+`srf_top`, every check of our own passed on the same build, and both levels
+then passed their release runs (`signoff run --release`, record compared)
+on that build (`runs/release-1.0.rst`, `doc/release.rst`). To build release
+1.0, check out e768639 and run `make signoff` with an empty build folder.
+
+The head of main holds release 1.1, which recovers power and area (the
+macros' clock gate in each slice, an early clock branch for the west port
+registers). Its slice has passed sign-off (SIGNOFF PASS, 15.45 mW against
+22.7). The top has been built on it to the repaired layout but has not been
+signed off, and the release 1.1 runs have not been made. The table below is
+release 1.0's; release 1.1's figures so far follow it.
 
 ## Targets and results
 
@@ -57,22 +63,56 @@ top's own logic 32,635. Routed, a slice has 25,938 cells and the top
 52,511, taps and fill aside, 260,015 in all (`doc/spec.rst`, first
 estimates).
 
+## Release 1.1 so far
+
+Release 1.1 changes two things and nothing else: a clock gate ahead of each
+slice's four macros (`runs/slice-7-macro-gate.rst`) and an early branch of
+the top's tree for the west port registers (`runs/top-11-early-clock.rst`,
+`runs/top-12-release-1.1.rst`). The slice figures are from its sign-off run
+(`--record`) at the head of main; the top's are from the flow and from a
+sign-off run of the timing and power checks alone, so they are not signed
+off.
+
+| Figure | 1.0 | 1.1 target | 1.1 so far | Where |
+|---|---|---|---|---|
+| Slice power at SS on the workload | 22.7 mW | at most 17 mW | 15.45 mW | slice sign-off, SIGNOFF PASS |
+| Block power at SS on the workload | 192.5 mW | at most 150 mW | 134.7 mW | top sign-off `power`, partial run |
+| Hold buffers at the west ports and the early edge | 2,706 | at most 300 | 1,159 (missed) | `make hold-check` |
+| Top hold at FF | +5.1 ps | at least +5 ps | -0.8 ps on one scan input (missed) | top sign-off `slack`, partial run |
+| Top setup at SS | +87.5 ps | not negative | +94.7 ps | top sign-off `slack`, partial run |
+| Slice setup, hold | +67.7, +11.0 ps | not negative | +74.6, +10.3 ps | slice sign-off |
+| Flat timing | +77.5, +4.3 ps | not negative | +80.1, +2.6 ps | `make flat-timing` |
+
+The west ports miss their target: the branch lies 50.5 to 56.7 ps ahead of
+the mean at SS, inside the 62.5 ps bound, but only 22.8 to 37.2 ps at FF,
+where most `bret_data` bits need 31 to 33 ps. This was the first approach;
+the target stays open with this figure. The top's hold miss is one scan
+input, `scan_in[174]` to `g_port[2].u_port.queue_key[15]`, at -0.83 ps in
+both modes at FF. Run top-12's repair round used the flow's extraction,
+which reads hold 2 to 3 ps better than sign-off's, in place of sign-off's
+own extraction that `make` uses by default, because that takes another half
+hour. The figures are from `signoff run --only slack,power` (50 minutes).
+
 ## Open items
 
 `signoff/pending` is empty. These items stand open at release, each with its
 figure and cause:
 
-- **The top's release run.** `signoff run --release` has passed at the slice
-  and has not been run at the top, for the reason given above.
+- **Release 1.1 is not signed off.** The top has not had a sign-off run on
+  the early branch and the new slice views, and the release 1.1 runs
+  (`make signoff` from a clean checkout with `--record`, then `--release`
+  at both levels) have not been made. A top sign-off run takes about 2.5
+  hours.
 - **Hold buffers at the west ports.** Release 1.0 has 2,479 hold buffers on
   `bret_data` and 227 on `m2s_req`. The port budgets have a minimum of 0 ps
   against the mean clock arrival, and the 5% derates on about 375 ps of tree
   leave each input about 40 ps short. Release 1.1 clocks the west port
-  registers from an early branch of the tree, 50 to 57.5 ps ahead of the mean
-  at SS: run `early-2` has 662 hold buffers at the west ports and 1,051 in
-  the top, on the flow's extraction and without sign-off
-  (`runs/top-11-early-clock.rst`). The target of 300 is not met, because at
-  FF the branch is 26 to 39 ps ahead where most bits need 31 to 33 ps.
+  registers from an early branch of the tree. On the 1.1 slice views (run
+  top-12) the west ports and the early edge still hold 1,159 buffers
+  against the target of 300, because the branch gains only 22.8 to 37.2 ps
+  at FF when it is held inside the 62.5 ps bound at SS (R11-1 in
+  `doc/design_review.rst`). Three leaf buffers of the tree that the branch
+  left with no load are still in the layout.
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
   between columns 2 and 3 and at the east end, and detailed routing ends
@@ -83,9 +123,22 @@ figure and cause:
   every corner, and an empty GDS, which sign-off takes as a black box. The
   slice's timing at the macro pins, the macros' power (21.1 of the slice's
   22.7 mW) and DRC and LVS inside the macro outlines rest on that.
+- **Slice area in release 1.1.** The 1.1 slice has 1,444 more placed cells
+  (27,382) and 156 um2 more cell area (3.6%) than 1.0's, most of them hold
+  buffers on the `ret_data` inputs, whose minimum input delay of 0 at the
+  mean arrival leaves each bit about 23 ps short at FF. The repair on the
+  new placement padded more of them than on 1.0's
+  (`runs/slice-7-macro-gate.rst`). The die is unchanged.
+- **Equivalence proof in CI.** From release 1.1 the slice's proof runs
+  with the checker's control rule off, because with the macros' clock behind
+  a clock gate that rule's one point stayed undecided within the budget. The
+  proof then does not look for glitches on clocks and resets
+  (`tools/README.rst`). The sign-off command's own `equiv` check passes on
+  the final slice.
 - **DRC sample.** The sign-off command runs the kit's deck on a sample of
-  windows (314 of the top's 1,568); other draws (`--seed`) have not been
-  run.
+  windows. With a second draw (`--seed 2`) on release 1.0's build, 60 of the
+  slice's 117 windows and about 438 of the top's 1,568 have been checked,
+  with no violation in either draw (`runs/release-1.0.rst`).
 
 ## RTL freeze
 
