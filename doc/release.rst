@@ -170,8 +170,8 @@ runs have not been made.
    * - top hold at FF
      - +5.1 ps
      - at least +5 ps
-     - -0.83 ps on one scan input, setup +94.7 ps (top sign-off ``slack``
-       alone), because top-12's repair round ran on the flow's extraction
+     - +5.1 ps, setup +94.7 ps (top sign-off ``slack`` alone, after the
+       repair round on sign-off's extraction)
    * - slice setup and hold
      - +67.7, +11.0 ps
      - not negative

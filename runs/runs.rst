@@ -176,7 +176,7 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - repair round; sign-off slack and power alone
      - +94.7
      - 0
-     - -0.8
+     - +5.1
      - 362
      - 0 router markers
      - 94,001

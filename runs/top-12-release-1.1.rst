@@ -121,7 +121,22 @@ misses by 0.83 ps on one scan input at FF, the path that flat timing put at
 has read hold 2 to 3 ps better than sign-off's on every top so far. The
 flow's default repairs on sign-off's own extraction of the filled top
 (``runs/top-10-signoff-eco.rst``), which was not run here for lack of time,
-so the miss is expected to close there. That has not been shown.
+so the miss was expected to close there.
+
+The repair round was then run again the flow's default way: sign-off's
+extraction of the filled top (``--only parasitics``, whose SPEF files were
+taken as soon as they were written), the repair round on it (2 min), and
+the slack check alone again (``--only slack -j 12``, 32 min)::
+
+    6_1_before func_FF  setup    294.2  hold      2.0
+    6_1_eco func_FF  setup    299.9  hold      5.0
+    PASS  slack        36 of 36 items passed, 1916 s
+    figures: period_ns=1.25 setup_slack_ns=0.094652 hold_slack_ns=0.005135
+
+Sign-off's timing now gives setup +94.7 ps and hold +5.1 ps at FF, which
+meets the 1.1 target of at least +5 ps. The repair added 9 hold buffers on
+scan hops (220 on scan, 1,535 in all). The power figure above and the
+pictures are from the first repair round. Flat timing was not run again.
 
 Not run
 -------
