@@ -117,6 +117,7 @@ SLICE := build/srf_slice/$(RUN)
 SLICE_FLOW := flow/srf_slice
 SLICE_COMMON := $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/settings.tcl $(wildcard flow/lib/*.tcl) $(srf_slice_SDC)
 SLICE_VIEWS := build/srf_slice/views
+SLICE_THREADS := 4
 
 export SLICE_SDC := $(srf_slice_SDC)
 export SLICE_MACRO_LIBS := $(srf_slice_MACRO_LIBS)
@@ -131,6 +132,8 @@ $(SLICE)/$(1).odb: $(SLICE)/$(1).md5
 	    $(call pnr_session,$(1).log,$(CURDIR)/$(3)) > /dev/null
 	@tail -n 4 $(SLICE)/$(1).log
 endef
+
+$(SLICE)/%.odb: THREADS := $(SLICE_THREADS)
 
 $(SLICE)/.dir:
 	mkdir -p $(@D) && touch $@
@@ -318,21 +321,35 @@ test-check-floorplan: $(SLICE)/4_2_global.def
 	@echo "PASS: the turned macro failed the floorplan check"
 
 # Hold buffers of the routed top by group, read from its DEF: the west ports and the early group's edge
-# together may hold at most HOLD_LIMIT. The fault case holds four of them, and fails at a limit of 3.
+# together may hold at most HOLD_LIMIT. At the slice, the paths from its inputs may hold at most
+# SLICE_HOLD_LIMIT. The fault case holds four of each, and fails at a limit of 3 at both levels.
 HOLD_LIMIT ?= 300
+SLICE_HOLD_LIMIT ?= 100
 HOLD_DEF ?= $(TOP)/6_1_eco.def
 HOLD_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 HOLD_DIR := build/checks/hold
 
-.PHONY: hold-check hold-check-fault
+.PHONY: hold-check slice-hold-check hold-check-fault
 hold-check:
 	mkdir -p $(HOLD_DIR)
 	python3 scripts/hold_buffers.py --def $(HOLD_DEF) --lef $(HOLD_CELL_LEFS) $(TOP_SLICE_LEF) \
 	    --limit $(HOLD_LIMIT) --classes 12 | tee $(HOLD_DIR)/$(TOP_RUN).log
 
+slice-hold-check:
+	mkdir -p $(HOLD_DIR)
+	python3 scripts/hold_buffers.py --level slice --def $(SLICE_FINAL)/srf_slice.def \
+	    --lef $(HOLD_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef --limit $(SLICE_HOLD_LIMIT) --classes 12 \
+	    | tee $(HOLD_DIR)/srf_slice.log
+
 hold-check-fault:
 	mkdir -p $(HOLD_DIR)
+	if python3 scripts/hold_buffers.py --level slice --def tests/cases/hold_buffers.def --lef $(HOLD_CELL_LEFS) \
+	    --limit 3 > $(HOLD_DIR)/slice_fault.log; then echo "FAIL: the slice check passed four hold buffers at a limit of 3"; exit 1; fi
+	grep -q '^HOLD FAIL input paths: 4 buffers, at most 3$$' $(HOLD_DIR)/slice_fault.log
+	for group in "input paths  *4" "scan  *1" "elsewhere  *2"; do \
+	    grep -Eq "^$$group buffers" $(HOLD_DIR)/slice_fault.log || { echo "FAIL: no line '$$group'"; exit 1; }; \
+	done
 	if python3 scripts/hold_buffers.py --def tests/cases/hold_buffers.def --lef $(HOLD_CELL_LEFS) --limit 3 \
 	    > $(HOLD_DIR)/fault.log; then echo "FAIL: the check passed four hold buffers at a limit of 3"; exit 1; fi
 	grep -q '^HOLD FAIL west ports and early edge: 4 buffers, at most 3$$' $(HOLD_DIR)/fault.log

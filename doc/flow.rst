@@ -254,7 +254,17 @@ chain.
 
 There are 20 chains of 301 or 302 flops, within the limit of 400. A chain of
 odd length inverts. The run's ``scan_report.txt`` lists each chain's length,
-inversion, first and last flop, and its order. ``scan_en`` gets a buffer at
+inversion, first and last flop, and its order as stitched.
+
+Once the clock tree is built, the tree step orders each chain again by clock
+leaf (``flow/lib/scan_reorder.tcl``, shared with the top). A chain keeps its
+flops and its ports, and the leaves follow one another nearest first from the
+scan input, so most hops join two flops that share their whole clock path.
+Stitched by place alone, the chains changed leaf at 80 to 276 of their 301
+hops, and the staging buffer's hops between the two lines' clock gates took
+most of the 988 hold buffers on scan paths. Ordered by leaf, they change 16 to
+73 times, and 126 hold buffers remain on scan paths. The tree step's log gives
+each chain's changes, and the scan check reads the chains' lengths from it. ``scan_en`` gets a buffer at
 its port, and the repair step builds its tree: 335 buffers to 6,102 shift
 enables (the flops' and the clock gates'), at most 45 loads each.
 
@@ -320,9 +330,88 @@ ASAP7.
        the slice takes up to 350 µm: 625 + 195 = 820 ps
 
 In shift mode every port has 5,250 ps: the top's 5,000 ps at its ports and
-250 ps of route. Inputs have a minimum delay of 0, the driver is
-``BUFx4_ASAP7_75t_R`` and the load 5 fF. The derates are 5% on cells and nets,
-and 10% on the macros' cell delays, because their view is typical only.
+250 ps of route. The driver is ``BUFx4_ASAP7_75t_R`` and the load 5 fF. The
+derates are 5% on cells and nets, and 10% on the macros' cell delays, because
+their view is typical only.
+
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+In the block every slice input is driven by a top register, so it arrives a
+clock-to-output and a wire after the top's clock edge. The minimum input delay
+of each group is the earliest arrival that flat timing finds at that group's
+pins over the eight instances, counted from the mean clock arrival at the
+registers of the slice that it enters, less 5 ps. The same figure applies at
+every corner and in both modes, so it is taken at FF, where the arrivals are
+smaller. Flat timing writes the table below on each run
+(``slice_inputs.tsv``). It was taken on the top of release 1.1 as first routed
+(run ``top-12``), with the release 1.0 minimum of 0 in the slice. Both modes
+give the same arrivals within 0.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 14 38
+
+   * - Inputs
+     - SS
+     - FF
+     - Minimum
+     - Earliest at
+   * - ``req_*``
+     - 10.1 ps
+     - −9.6 ps
+     - −15 ps
+     - ``u_slice_0/req_key[12]``, from the ingress on the early branch
+   * - ``ret_data``
+     - 42.4 ps
+     - 11.1 ps
+     - 6 ps
+     - ``u_slice_4/ret_data[495]``, from the return's input or parking
+       register on the early branch
+   * - ``ret_valid``, ``ret_entry``, ``ret_miss``
+     - 42.4 ps
+     - 10.6 ps
+     - 5 ps
+     - ``u_slice_0/ret_entry[2]``
+   * - ``bq_ack*``
+     - 59.7 ps
+     - 21.6 ps
+     - 16 ps
+     - ``u_slice_6/bq_ack_entry[0]``
+   * - ``cfg_*``
+     - 21.6 ps
+     - 16.4 ps
+     - 11 ps
+     - ``u_slice_1/cfg_age_limit[2]``
+   * - ``rst_n``
+     - 85.0 ps
+     - 34.0 ps
+     - 29 ps
+     - ``u_slice_0/rst_n``
+   * - ``gat_ready``
+     - 142.3 ps
+     - 73.4 ps
+     - 68 ps
+     - ``u_slice_2/gat_ready``
+   * - ``scan_en``, ``scan_in``
+     - 37.4 ps
+     - 17.4 ps
+     - 12 ps
+     - ``u_slice_2/scan_in[16]``
+
+The slice's own analysis is then a little pessimistic. Its input delay counts
+from the early arrival at the reference register, while flat timing counts
+from the mean, and at SS the FF figure is 30 ps short of the real arrival.
+The 5 ps cover a top layout whose paths come out a little faster.
+
+The return data is the costly group. Each bit goes to a line register of both
+lines, clocked behind their gates, and the slice alone needs about 20 ps more
+than the 6 ps that it gets at FF, and the 12 ps of hold margin on top. At the
+slices of the west half the data comes from the return's input register, which
+is on the top's early branch, so it arrives about 30 ps sooner than from a
+register at the mean. With these minimum delays the return data still takes
+1,389 of the slice's 1,541 hold buffers on input paths, against 2,038 of 2,249
+with a minimum of 0 (see ``runs/slice-8-input-budgets.rst``).
 
 Placement
 ---------
@@ -416,9 +505,9 @@ for the routed slice.
    * - macros' clock against the registers' mean arrival
      - 2 to 4 ps early at SS, 13 to 14 ps early at FF (routed, extracted)
    * - skew
-     - 17 ps at sign-off
+     - 19 ps at sign-off (``slice-8``)
    * - largest slew at a register
-     - 31 ps at sign-off (typical corner)
+     - 34 ps at sign-off (typical corner, ``slice-8``)
 
 The clock gates are reached about 110 ps before the registers that they
 clock, which is normal for a gate at the root of its branch. Their enables
@@ -520,7 +609,7 @@ datatype 251 and their labels on datatype 2, as the platform's map gives them.
 .. figure:: figures/srf_slice_routed.png
    :width: 90%
 
-   The signal and clock wires of the routed slice of run ``slice-7`` (release
+   The signal and clock wires of the routed slice of run ``slice-8`` (release
    1.1) on M2 to M6, drawn by ``make slice-picture`` without the supply nets. The dark rows across the
    die are the tracks of the M6 straps, and the pins run along the top edge.
 

@@ -280,6 +280,39 @@ Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
 counts the port budgets from the registers' mean clock arrival. A chip flow
 needs that file or its own version of the procedure.
 
+The slice's minimum input delays are a requirement on the top that drives it.
+Counted from the mean clock arrival at the slice's registers, at every corner,
+no input may arrive earlier than the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Inputs
+     - Earliest arrival
+   * - ``req_*``
+     - −15 ps
+   * - ``ret_valid``, ``ret_entry``, ``ret_miss``
+     - 5 ps
+   * - ``ret_data``
+     - 6 ps
+   * - ``cfg_*``
+     - 11 ps
+   * - ``scan_en``, ``scan_in``
+     - 12 ps
+   * - ``bq_ack*``
+     - 16 ps
+   * - ``rst_n``
+     - 29 ps
+   * - ``gat_ready``
+     - 68 ps
+
+The slice's timing models carry the hold requirement behind these pins, so
+the top's own timing and repair see it. Flat timing of both netlists, in both
+modes at SS and FF, checks it in the block and writes the earliest arrivals
+of each group (``slice_inputs.tsv``). The derivation is in the slice's flow
+notes.
+
 ``make handoff-check`` runs ``scripts/check_views.py`` on both levels. It
 prints one PASS or FAIL line a view and fails on any FAIL, a missing view or
 section included. The references are the routed DEF and the final netlist.

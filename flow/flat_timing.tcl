@@ -152,6 +152,51 @@ foreach slice $slices {
 report_clock_skew > $out/clock_skew.rpt
 report_clock_skew -hold >> $out/clock_skew.rpt
 
+# Earliest arrival at the slice inputs
+# The slice's minimum input delays count from the mean clock arrival at its own registers, so each
+# group's earliest arrival is taken against the mean of the slice that it enters. The macros' clock
+# pins are left out of the mean, as in the slice's constraints.
+set slice_clock [get_property [lindex [get_property [get_pins [lindex $slices 0]/clk] clocks] 0] name]
+set latencies [lindex [::clock_arrival::sinks $slice_clock] 1]
+set input_groups {
+    req {req_*} ret_data {ret_data*} ret {ret_valid ret_entry* ret_miss} bq_ack {bq_ack*} cfg {cfg_*}
+    rst_n {rst_n} gat_ready {gat_ready} scan {scan_en scan_in*}
+}
+set earliest {}
+foreach slice $slices {
+    set own {}
+    dict for {pin latency} $latencies {
+        if {[string first $slice/ [get_full_name $pin]] == 0} { lappend own $latency }
+    }
+    if {![llength $own]} {
+        lappend failures "no register clock arrivals in $slice"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    dict for {group patterns} $input_groups {
+        foreach pattern $patterns {
+            foreach port [get_pins $slice/$pattern -filter "direction == input"] {
+                set arrival [get_property $port arrival_min]
+                if {$arrival eq "" || $arrival eq "INF" || $arrival > 1e6} continue
+                set offset [expr {$arrival - $mean}]
+                if {![dict exists $earliest $group] || $offset < [lindex [dict get $earliest $group] 0]} {
+                    dict set earliest $group [list $offset [get_full_name $port] $mean]
+                }
+            }
+        }
+    }
+}
+set arrivals [open $out/slice_inputs.tsv w]
+dict for {group patterns} $input_groups {
+    if {![dict exists $earliest $group]} {
+        lappend failures "no arrival at the slice inputs $patterns"
+        continue
+    }
+    lassign [dict get $earliest $group] offset port mean
+    puts $arrivals [join [list $mode $corner $group [format %.1f $offset] [format %.1f $mean] $port] \t]
+}
+close $arrivals
+
 # Paths inside the slices
 # A path that leaves a slice and comes back through the top also runs from its registers to its
 # registers. Paths through the slices' outputs are cut to leave only those inside, so this step comes

@@ -115,7 +115,10 @@ compares with release 1.0's figures::
           fail power_mw: 15.455, recorded as 22.71 (within 0.454)
           fail wire_length_um: 2.2853e+05, recorded as 2.1468e+05 (within 4.29e+03)
 
-The power goal was added to the slice's configuration after this run. No
+A second whole run on the same layout, with ``--record``, gave SIGNOFF PASS
+with 28 checks passed, and wrote the slice's rows of ``runs/signoff.csv``
+(commit 8212509). Its figures are the 1.1 column below. The power goal was
+added to the slice's configuration after the first run. No
 mutant of this draw fell on the gate's enable. A mutant that holds it
 high changes no output, and the slice's power goal of 17 mW, set in
 ``signoff/srf_slice.toml``, is what fails then: such a gate is release

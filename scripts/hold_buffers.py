@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Hold buffers of a routed top by group, from its DEF; fails when the west ports and the early group's
-edge together hold more than the limit."""
+"""Hold buffers of a routed layout by group, from its DEF. At the top it fails when the west ports and the
+early group's edge together hold more than the limit, at the slice when its input paths do."""
 
 import argparse
 import re
@@ -11,7 +11,14 @@ WEST_PORTS = ("m2s_", "bret_")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 REGISTER = re.compile(r"^(DFF|SDF|DLL|ICG)")
-GROUPS = ("west ports", "early edge", "scan", "elsewhere")
+GROUPS = {
+    "top": ("west ports", "early edge", "scan", "elsewhere"),
+    "slice": ("input paths", "scan", "elsewhere"),
+}
+BOUNDED = {
+    "top": ("west ports", "early edge"),
+    "slice": ("input paths",),
+}
 
 
 def read_lef(paths):
@@ -208,9 +215,9 @@ def unit(term):
     return re.sub(r"\[\d+\]", "[]", name.split(".")[0])
 
 
-def classify(layout, hold, early):
+def classify(layout, hold, early, level):
     """Group of a hold buffer, and its class: where its paths start and end."""
-    group, origin, ends = group_of(layout, hold, early)
+    group, origin, ends = (group_of if level == "top" else slice_group_of)(layout, hold, early)
     starts = ",".join(sorted({unit(term) for term in origin})) or "-"
     stops = ",".join(sorted({f"{unit(term)}/{term[1]}" for term in ends})) or "-"
     return group, f"{starts} -> {stops}"
@@ -230,6 +237,9 @@ def group_of(layout, hold, early):
     starts_early = any(inst in early for inst, _ in origin)
     starts_normal = any(inst != "PIN" and inst not in early for inst, _ in origin)
     for inst, pin in ends:
+        # A slice's registers are on the normal tree, so a path from the early group into a slice leaves it.
+        if layout.kind(inst) == "block" and starts_early:
+            return "early edge", origin, ends
         if layout.kind(inst) != "register":
             continue
         if (inst in early and starts_normal) or (inst not in early and starts_early):
@@ -239,11 +249,30 @@ def group_of(layout, hold, early):
     return "elsewhere", origin, ends
 
 
+def slice_group_of(layout, hold, early):
+    """At the slice, a buffer on any path from an input port, scan input included, counts as an input path."""
+    behind = layout.source(hold)
+    if behind is None:
+        origin = set()
+    elif behind[0] == "PIN" or layout.kind(behind[0]) in ("register", "block"):
+        origin = {behind}
+    else:
+        origin = layout.starts(behind[0])
+    ends = layout.ends(hold)
+    if any(inst == "PIN" for inst, _ in origin):
+        return "input paths", origin, ends
+    if any(pin == "SI" for _, pin in ends):
+        return "scan", origin, ends
+    return "elsewhere", origin, ends
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--limit", type=int, required=True, help="most hold buffers at the west ports and the early edge together")
+    parser.add_argument("--level", choices=GROUPS, default="top")
+    parser.add_argument("--limit", type=int, required=True,
+                        help="most hold buffers at the west ports and the early edge together (top) or on input paths (slice)")
     parser.add_argument("--early", default="early_trunk_", help="name prefix of the early branch's trunk buffers")
     parser.add_argument("--classes", type=int, default=0, help="list this many classes of each group")
     args = parser.parse_args()
@@ -257,30 +286,32 @@ def main():
 
     layout = Layout(masters, nets, pins, blocks)
     early = layout.early_group(args.early)
-    counts = dict.fromkeys(GROUPS, 0)
-    area = dict.fromkeys(GROUPS, 0.0)
+    groups = GROUPS[args.level]
+    counts = dict.fromkeys(groups, 0)
+    area = dict.fromkeys(groups, 0.0)
     classes = defaultdict(int)
     for inst in sorted(masters):
         if not HOLD_NAME.match(inst):
             continue
-        group, kind = classify(layout, inst, early)
+        group, kind = classify(layout, inst, early, args.level)
         counts[group] += 1
         area[group] += areas.get(masters[inst], 0.0)
         classes[(group, kind)] += 1
 
     print(f"layout: {args.def_path}")
-    print(f"early group: {len(early)} registers")
-    for group in GROUPS:
+    if args.level == "top":
+        print(f"early group: {len(early)} registers")
+    for group in groups:
         print(f"{group:<12} {counts[group]:6d} buffers {area[group]:9.2f} um2")
-    for group in GROUPS:
+    for group in groups:
         ranked = sorted(((count, kind) for (other, kind), count in classes.items() if other == group), reverse=True)
         for count, kind in ranked[:args.classes]:
             print(f"  {group}: {count:5d}  {kind}")
     total = sum(counts.values())
     print(f"{'all':<12} {total:6d} buffers {sum(area.values()):9.2f} um2")
-    bounded = counts["west ports"] + counts["early edge"]
+    bounded = sum(counts[group] for group in BOUNDED[args.level])
     verdict = "PASS" if bounded <= args.limit else "FAIL"
-    print(f"HOLD {verdict} west ports and early edge: {bounded} buffers, at most {args.limit}")
+    print(f"HOLD {verdict} {' and '.join(BOUNDED[args.level])}: {bounded} buffers, at most {args.limit}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -143,6 +143,14 @@ switch $step {
         }
         global_connect
 
+        # Scan chains by clock leaf
+        # The chains were stitched by place, so they hop between leaves and clock gates all over the slice,
+        # and most of those hops would take a hold buffer.
+        source $repo/flow/lib/scan_reorder.tcl
+        reorder_scan_chains 0 [expr {$scan_chains - 1}] [lmap pattern $scan_chain_end_avoid {
+            string map {* .*} ^$pattern
+        }]
+
         # Legal placement
         detailed_placement
         check_placement -verbose

@@ -16,7 +16,8 @@ bounded_clock_tree $max_skew \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 source $::env(TOP_FLOW)/early_clock.tcl
-source $::env(TOP_FLOW)/scan_reorder.tcl
+source [file dirname $::env(TOP_FLOW)]/lib/scan_reorder.tcl
+reorder_scan_chains 160 193 {{^u_reset\.(core|ctl)_sync\[0\]}}
 write_def $out/4_1_tree.def
 
 # Constraints on the built tree

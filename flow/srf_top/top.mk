@@ -93,7 +93,7 @@ $(eval $(call top_stage,2_1_floorplan,$(TOP_NETLIST) $(TOP_FLOW)/scan_replace.tc
 $(eval $(call top_stage,2_3_pdn,$(TOP)/2_1_floorplan.odb $(TOP_COMMON),$(TOP_FLOW)/pdn.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_1_floorplan.odb))
 $(eval $(call top_stage,3_4_placed,$(TOP)/2_3_pdn.odb $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON),$(TOP_FLOW)/place.tcl,TOP_DB=$(CURDIR)/$(TOP)/2_3_pdn.odb))
 $(eval $(call top_stage,3_5_groute,$(TOP)/3_4_placed.odb $(TOP_FLOW)/spine_crossings.tcl $(TOP_COMMON),$(TOP_FLOW)/route_check.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb))
-$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb $(TOP_FLOW)/early_clock.tcl $(TOP_FLOW)/early_trim.tcl $(TOP_FLOW)/scan_reorder.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/cts.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb $(TOP_SCENE_ENV)))
+$(eval $(call top_stage,4_1_cts,$(TOP)/3_4_placed.odb $(TOP_FLOW)/early_clock.tcl $(TOP_FLOW)/early_trim.tcl flow/lib/scan_reorder.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/cts.tcl,TOP_DB=$(CURDIR)/$(TOP)/3_4_placed.odb $(TOP_SCENE_ENV)))
 $(eval $(call top_stage,5_1_grt,$(TOP)/4_1_cts.odb $(TOP_FLOW)/early_trim.tcl $(TOP_FLOW)/spine_crossings.tcl $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/4_1_cts.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=global))
 $(eval $(call top_stage,5_2_route,$(TOP)/5_1_grt.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/route.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_1_grt.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ROUTE_STEP=detail))
 $(eval $(call top_stage,5_3_fill,$(TOP)/5_2_route.odb $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/fill.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_2_route.odb $(TOP_SCENE_ENV) TOP_TREE=1))

@@ -1,9 +1,7 @@
-# Scan chains of the top reordered by clock leaf, after the tree is built
+# Scan chains reordered by clock leaf, after the tree is built
 # Each chain keeps its flops and its ports. Its flops are grouped by the leaf net of the tree that
 # clocks them, and a hop between two flops of one leaf shares all of its clock path, so it needs no hold
 # buffer. Groups and the flops in each follow one another nearest first from the scan input.
-
-set block [ord::get_db_block]
 
 proc repeater {inst} {
     regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
@@ -136,14 +134,19 @@ proc early_last {places groups} {
     lmap part [list $normal $early] { expr {[llength $part] ? $part : [continue]} }
 }
 
-# A chain must not end on the first stage of a reset synchronizer, which samples a port.
-proc first_stage {flop} {
-    regexp {^u_reset\.(core|ctl)_sync\\?\[0\\?\]} [$flop getName]
+# A chain must not end on a flop that samples a port, such as the first stage of a reset synchronizer.
+proc end_avoided {flop avoided} {
+    set name [string map {\\ {}} [$flop getName]]
+    foreach pattern $avoided {
+        if {[regexp $pattern $name]} { return 1 }
+    }
+    return 0
 }
 
-proc reorder_chain {port} {
-    set scan_in [$::block findBTerm "scan_in\[$port\]"]
-    set scan_out [$::block findBTerm "scan_out\[$port\]"]
+proc reorder_chain {port avoided} {
+    set block [ord::get_db_block]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
 
     # Chain as stitched
     set flops {}
@@ -198,7 +201,7 @@ proc reorder_chain {port} {
     }
     if {$kept ne ""} {
         lappend ordered $kept
-    } elseif {[first_stage [lindex $ordered end]]} {
+    } elseif {[end_avoided [lindex $ordered end] $avoided]} {
         set ordered [linsert [lrange $ordered 0 end-2] end [lindex $ordered end] [lindex $ordered end-1]]
     }
 
@@ -238,6 +241,9 @@ proc reorder_chain {port} {
         [leaf_changes [concat $flops $kept]] [leaf_changes $ordered]]
 }
 
-for {set port 160} {$port <= 193} {incr port} {
-    reorder_chain $port
+# Chains on the ports from first to last; no chain ends on a flop whose name matches one of avoided
+proc reorder_scan_chains {first last avoided} {
+    for {set port $first} {$port <= $last} {incr port} {
+        reorder_chain $port $avoided
+    }
 }
