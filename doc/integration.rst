@@ -307,11 +307,18 @@ no input may arrive earlier than the following:
    * - ``gat_ready``
      - 68 ps
 
-The slice's timing models carry the hold requirement behind these pins, so
-the top's own timing and repair see it. Flat timing of both netlists, in both
-modes at SS and FF, checks it in the block and writes the earliest arrivals
-of each group (``slice_inputs.tsv``). The derivation is in the slice's flow
-notes.
+The slice is closed against these figures. Its timing models carry the hold
+requirement that remains behind each pin, which is never stricter than the
+figure, so the top's own timing and repair see it. Flat timing of both
+netlists, in both modes at SS and FF, checks the block and writes the
+earliest arrivals of each group (``slice_inputs.tsv``). The derivation is in
+the slice's flow notes.
+
+On the top of release 1.1 (run ``top-13``) every group meets its figure but
+``cfg_*``, which reaches slice 4 at −3.6 ps at FF. Every configuration input
+passes the aging compare before it reaches a register, and flat timing shows
++91.4 ps of hold through those pins, so the models' requirement is met. A top
+that changes these paths must still meet the table or time the block flat.
 
 ``make handoff-check`` runs ``scripts/check_views.py`` on both levels. It
 prints one PASS or FAIL line a view and fails on any FAIL, a missing view or

@@ -188,3 +188,29 @@ foreach clock [all_clocks] { set_propagated_clock $clock }
 estimate_parasitics -placement
 early_trim 55.0 3.0 1
 estimate_parasitics -placement
+
+# Buffers left without a load
+# Moving the units off the tree leaves some of its leaf buffers driving nothing, and their parents too
+# where that empties them. They are removed, so that no clock net ends without a sink.
+set removed 0
+while 1 {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            lappend idle $inst
+        }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "early branch: $removed clock buffers without a load removed"
+estimate_parasitics -placement
