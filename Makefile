@@ -325,7 +325,7 @@ test-check-floorplan: $(SLICE)/4_2_global.def
 # SLICE_HOLD_LIMIT. The fault case holds four of each, and fails at a limit of 3 at both levels.
 HOLD_LIMIT ?= 300
 SLICE_HOLD_LIMIT ?= 100
-HOLD_DEF ?= $(TOP)/6_1_eco.def
+HOLD_DEF ?= $(TOP)/$(TOP_LAST).def
 HOLD_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 HOLD_DIR := build/checks/hold

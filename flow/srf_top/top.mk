@@ -118,10 +118,31 @@ $(TOP_ECO_SIGNOFF)/parasitics/SS.spef $(TOP_ECO_SIGNOFF)/parasitics/FF.spef &: $
 
 $(eval $(call top_stage,6_1_eco,$(TOP)/5_3_fill.odb $(TOP_FLOW)/early_trim.tcl $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef) $(TOP_FLOW)/reports.tcl $(TOP_SCENE_COMMON),$(TOP_FLOW)/eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/5_3_fill.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)))
 
-# Final views for sign-off: DEF, netlist and GDS, from the repair round on the routed top, or from another
-# stage named by TOP_LAST
+# Last hold repair, on sign-off's own view of the repaired top
+# Sign-off's slack check on the repaired top (hold_input) leaves the constraints that it timed each mode
+# with at FF, the port budgets' reference register named in them, and its SPEF. The check fails where
+# hold misses, which is what this round mends, so its verdict is not read, only its files.
+TOP_HOLD_INPUT := $(TOP)/hold_input
+TOP_HOLD_SIGNOFF := build/signoff/srf_top_hold_input
+TOP_HOLD_VIEW_FILES := $(foreach mode,func shift,$(TOP_HOLD_SIGNOFF)/timing/$(mode)/FF/effective.sdc) \
+    $(TOP_HOLD_SIGNOFF)/parasitics/FF.spef
+TOP_LAST_HOLD_MARGIN ?= 1
+
+$(TOP_HOLD_INPUT)/srf_top.def: $(TOP)/6_1_eco.odb
+	mkdir -p $(@D)
+	cp $(TOP)/6_1_eco.def $@
+	cp $(TOP)/6_1_eco.v $(@D)/srf_top.v
+
+$(TOP_HOLD_VIEW_FILES) &: $(TOP_HOLD_INPUT)/srf_top.def
+	signoff run signoff/srf_top.toml --only slack -D layout=$(TOP_RUN)/hold_input -j 12 --out $(TOP_HOLD_SIGNOFF) || true
+	for file in $(TOP_HOLD_VIEW_FILES); do test -s $$file || { echo "sign-off left no $$file"; exit 1; }; done
+
+$(eval $(call top_stage,6_2_hold,$(TOP)/6_1_eco.odb $(TOP_HOLD_VIEW_FILES) $(TOP_SLICE_STAMP) tools/top_layout.tcl $(FF_LIBS),$(TOP_FLOW)/hold_eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/6_1_eco.odb TOP_LIBS_FF="$(abspath $(FF_LIBS))" TOP_SLICE_LIB_FF=$(abspath $(TOP_SLICE_LIB_FF)) TOP_HOLD_VIEW=$(CURDIR)/$(TOP_HOLD_SIGNOFF) TOP_LAST_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN)))
+
+# Final views for sign-off: DEF, netlist and GDS, from the last hold repair on the routed top, or from
+# another stage named by TOP_LAST
 # The GDS holds the slices as they stand in the slice's GDS, and as empty cells until that exists.
-TOP_LAST ?= 6_1_eco
+TOP_LAST ?= 6_2_hold
 
 $(TOP_FINAL)/srf_top.def $(TOP_FINAL)/srf_top.v &: $(TOP)/$(TOP_LAST).odb
 	mkdir -p $(TOP_FINAL)
@@ -153,7 +174,7 @@ endef
 $(eval $(call top_picture,doc/figures/srf_top_placed.png,$(TOP)/3_4_placed.def,Placement Density))
 $(eval $(call top_picture,doc/figures/srf_top_routed.png,$(TOP)/$(TOP_LAST).def,))
 
-.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-groute top-route top-eco top-final top-picture
+.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-groute top-route top-eco top-hold top-final top-picture
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place: $(TOP)/3_4_placed.odb
@@ -162,5 +183,6 @@ top-cts: $(TOP)/4_1_cts.odb
 top-groute: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_3_fill.odb
 top-eco: $(TOP)/6_1_eco.odb
+top-hold: $(TOP)/6_2_hold.odb
 top-final: $(TOP_FINAL)/srf_top.def $(TOP_FINAL)/srf_top.gds
 top-picture: doc/figures/srf_top_placed.png doc/figures/srf_top_routed.png
