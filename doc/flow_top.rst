@@ -387,6 +387,34 @@ with the branch's spread at FF. ``bret_data`` still takes about one hold
 buffer a bit, where release 1.0 had four or five, and the west ports hold 662
 in all against 2,746 (``runs/top-11-early-clock.rst``).
 
+Two more approaches were tried on a version of this flow that is kept as
+``runs/top-16-west-ports.patch`` and not applied. One fills the band up to
+59.5 ps at SS. The other cuts each bit's need: the registers that the west
+ports reach first take ``SDFHx4``, whose hold time at FF is about 1 ps
+against 4 to 5 ps for ``SDFHx1``, the ports' own buffers take ``BUFx4``,
+both held through the setup repair, and the repair round removes the west
+port hold buffers that the extracted wires show to be unneeded. Together
+they leave one hold buffer a ``bret_data`` bit, 536 at the west ports and
+the early edge on the 1.1 slice. The branch then comes so far ahead at FF
+that the return data reaches the west slices 4.6 ps after their mean, under
+the slice's minimum input delay of 6 ps, so the two budgets have to be
+settled together first (``runs/top-14-fill-bound.rst`` to
+``runs/top-16-west-ports.rst``).
+
+The tree step removes every clock buffer that the branch leaves without a
+load, its parents too where that empties them. On run top-13 that was three
+leaf buffers.
+
+The last stage (``6_2_hold``, ``hold_eco.tcl``) repairs hold once more on
+what sign-off timed. Sign-off times one corner a session and counts the port
+budgets from the register nearest that corner's mean, while the flow's
+sessions hold two corners and pick another register. At FF on run top-13,
+sign-off's pick arrived 6 to 7 ps earlier, and one scan input missed hold by
+0.2 ps in shift mode. ``make top-hold`` runs sign-off's slack check on the
+repaired top, reads the constraints that it wrote for each mode at FF, with
+the reference register named in them, and its SPEF, and repairs what misses
+there to 1 ps (two hold buffers on top-13).
+
 ``reports.tcl`` reports the group at every stage from the tree on: its
 offsets from the mean at SS and FF, the worst hold from the group into the
 rest at FF in both modes, and the worst setup into the group at SS.

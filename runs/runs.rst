@@ -180,3 +180,27 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 362
      - 0 router markers
      - 94,001
+   * - :doc:`top-14-fill-bound`
+     - repair round, flow's extraction
+     - +76.9
+     - 0
+     - +5.1
+     - 350
+     - 0 router markers
+     - 93,980
+   * - :doc:`top-15-hold-need`
+     - repair round, flow's extraction
+     - +72.6
+     - 0
+     - +5.1
+     - 352
+     - 0 router markers
+     - 94,028
+   * - :doc:`top-16-west-ports`
+     - repair round, flow's extraction
+     - +82.9
+     - 0
+     - +5.2
+     - 360
+     - 0 router markers
+     - 94,054
