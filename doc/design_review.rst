@@ -215,9 +215,14 @@ final netlists), the protocol models, and the top's run top-8.
        most ``bret_data`` bits need 31 to 33 ps. The west ports and the
        early edge keep 667 buffers (``runs/top-11-early-clock.rst``) and
        1,159 on the 1.1 slice (``runs/top-12-release-1.1.rst``), against
-       2,706 in 1.0 and the target of 300.
+       2,706 in 1.0 and the target of 300. On the slice with its input
+       budgets they keep 1,121 (``runs/top-13-slice-budgets.rst``). Filling
+       the band to 59.5 ps, a flop with less hold time and a slower port
+       buffer leave one buffer a bit, 536 in all, but bring the return data
+       into the west slices under their minimum input delay, so that flow
+       is kept as a patch (``runs/top-16-west-ports.rst``).
      - ``make hold-check``, port offsets at SS, TT and FF in the flow, top
-       sign-off hold and ``clocks`` (not yet run on the branch)
+       sign-off hold and ``clocks`` (top-13)
      - open, target missed
    * - R11-2
      - The parking register (525 bits) and the first request register
@@ -231,10 +236,15 @@ final netlists), the protocol models, and the top's run top-8.
        worst is ``u_ingress.req_valid[0]`` at +21.4 ps at FF (+18.9 ps on
        the 1.1 slice), and 5 hold buffers sit at the group's edge (8).
        Flat timing on the 1.1 layout holds +2.6 ps at FF, with its worst
-       path elsewhere.
+       path elsewhere. The return bus into the slices of the west half is
+       such a hop too. Its data reaches them 11.1 ps after their mean at FF,
+       which sets the slice's minimum input delay for ``ret_data`` at 6 ps,
+       and the slice pads those inputs itself
+       (``runs/slice-8-input-budgets.rst``). On top-13 the first hop within
+       the top has +15.4 ps at FF, and flat timing holds +5.0 ps.
      - hold at FF on the flow's extraction, ``make hold-check``, ``make
-       flat-timing`` on top-12
-     - fixed in the flow, not signed off
+       flat-timing`` on top-12 and top-13, top sign-off hold (top-13)
+     - fixed
    * - R11-3
      - In shift, a chain that leaves the early group has one hop from an
        early Q to a normal SI that loses the same margin.
@@ -242,9 +252,9 @@ final netlists), the protocol models, and the top's run top-8.
      - The early flops go last in each chain that holds them, so a chain
        leaves the group only at its scan output. The worst shift hold out
        of the group is +31.9 ps at FF, at ``bret_ready``.
-     - shift hold at FF on the flow's extraction; scan shift and sign-off
-       not yet run on the branch
-     - fixed in the flow, not signed off
+     - shift hold at FF on the flow's extraction, ``make scan-check``
+       through every chain of top-13, top sign-off hold in shift (top-13)
+     - covered
    * - R11-4
      - A mutant that holds the macro gate's enable high changes no output,
        so the bench cannot catch it.

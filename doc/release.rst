@@ -142,9 +142,12 @@ Release 1.1 recovers power and area without a change of function, ports,
 hit latency, throughput, outline or locked limits. It adds a clock gate
 ahead of each slice's four macros, which the macro's Liberty charges on
 every clock edge, and clocks the west port registers of the top from an
-early branch of the tree, so that their inputs keep hold without buffers.
-It is not released: the top has not been signed off on it, and the release
-runs have not been made.
+early branch of the tree, so that their inputs need fewer hold buffers. The
+slice's minimum input delays now come from flat timing of the block, its
+scan chains are ordered by clock leaf once the tree is built, and the top
+gets a last hold repair on the constraints that sign-off wrote. Both levels
+have sign-off runs with ``--record`` on the build of commit 617351a. It
+is not released: the release runs have not been made.
 
 .. list-table::
    :header-rows: 1
@@ -153,44 +156,63 @@ runs have not been made.
    * - Figure
      - 1.0
      - 1.1 target
-     - 1.1 so far
+     - 1.1
    * - slice power at SS on the workload
      - 22.7 mW
      - at most 17 mW
-     - 15.45 mW, slice sign-off PASS (``runs/slice-7-macro-gate.rst``)
+     - 15.35 mW (``runs/slice-8-input-budgets.rst``)
    * - block power at SS on the workload
      - 192.5 mW
      - at most 150 mW
-     - 134.7 mW, each slice at 15.45 mW (top sign-off ``power`` alone,
-       ``runs/top-12-release-1.1.rst``)
+     - 133.7 mW, each slice at 15.35 mW (``runs/top-13-slice-budgets.rst``)
    * - hold buffers at the west ports and the early edge
      - 2,706
      - at most 300
-     - 1,159, missed (``runs/top-12-release-1.1.rst``)
+     - 1,121, missed
+   * - hold buffers a slice on input paths
+     - most of 2,389
+     - at most 100
+     - 1,541, missed
+   * - slice placed cells
+     - 25,938
+     - at most 25,938
+     - 25,454
    * - top hold at FF
      - +5.1 ps
      - at least +5 ps
-     - +5.1 ps, setup +94.7 ps (top sign-off ``slack`` alone, after the
-       repair round on sign-off's extraction)
+     - +5.1 ps in functional mode, +3.6 ps in shift (missed)
+   * - port registers from the mean arrival
+     - 15.1 / 16.6 ps
+     - at most 62.5 ps
+     - slice 9.0 ps, top 57.4 ps
    * - slice setup and hold
      - +67.7, +11.0 ps
      - not negative
-     - +74.6, +10.3 ps
+     - +52.6, +7.3 ps
    * - flat timing, setup at SS and hold at FF
      - +77.5, +4.3 ps
      - not negative
-     - +80.1, +2.6 ps
+     - +75.7, +5.0 ps in both modes
+   * - sign-off
+     - SIGNOFF PASS, release runs
+     - SIGNOFF PASS from one clean ``make signoff``, then ``--release``
+     - slice SIGNOFF PASS, top SIGNOFF PASS, with ``--record``; release runs
+       not made
 
 Open items of 1.1:
 
-* The top's whole sign-off run on the 1.1 layout, its repair round on
-  sign-off's extraction, and then ``make signoff`` from a clean checkout
-  with ``--record`` and ``signoff run --release`` at both levels.
-* The west ports' target, missed on the first approach: the branch gains
-  only 23 to 37 ps at FF while it is held inside the 62.5 ps bound at SS
-  (R11-1 in :doc:`design_review`).
-* The 1.1 slice's area grew by 156 µm² (3.6%), mostly hold buffers on the
-  ``ret_data`` inputs, and the top's early branch left three leaf buffers of
-  the tree with no load.
+* ``make signoff`` from a clean checkout with ``--record`` and
+  ``signoff run --release`` at both levels.
+* Top hold in shift mode at FF, +3.6 ps against at least +5 ps: the last
+  hold repair asks for 1 ps on sign-off's constraints.
+* The west ports' target, missed after three approaches: the branch gains
+  only 25 to 37 ps at FF while it is held inside the 62.5 ps bound at SS
+  (R11-1 in :doc:`design_review`). The best, 536 buffers, brings the return
+  data into the west slices under their minimum input delay and is kept as
+  a patch (``runs/top-16-west-ports.rst``).
+* The slice's input paths keep 1,541 hold buffers against 100, 1,389 of them
+  on the return data that the early branch launches.
+* On top-13 ``cfg_*`` reaches slice 4 under its minimum input delay, with
+  +91.4 ps of hold behind it in flat timing.
 * The slice's equivalence proof in CI runs with the checker's control rule
   off since the gate was added (``tools/README.rst``).

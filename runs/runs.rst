@@ -164,6 +164,14 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 27
      - 0
      - 5,933
+   * - :doc:`slice-8-input-budgets`
+     - sign-off
+     - +52.6
+     - 0
+     - +7.3
+     - 27
+     - 0
+     - 5,788
    * - :doc:`top-11-early-clock`
      - repair round, flow's extraction
      - +65.7
@@ -180,6 +188,14 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 362
      - 0 router markers
      - 94,001
+   * - :doc:`top-13-slice-budgets`
+     - last hold repair; sign-off
+     - +93.0
+     - 0
+     - +3.6
+     - 153
+     - 0 router markers
+     - 93,956
    * - :doc:`top-14-fill-bound`
      - repair round, flow's extraction
      - +76.9

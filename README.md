@@ -9,13 +9,13 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 <img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of run top-12, the release 1.1 layout at
-commit 8212509, which is not yet signed off (`runs/top-12-release-1.1.rst`),
+The picture is the routed top of run top-13, the release 1.1 layout at
+commit 617351a, signed off with `--record` (`runs/top-13-slice-budgets.rst`),
 with signal routing on M1 to M7 over the eight slice abstracts. Release
 1.0's routed top looks the same at this scale.
 
-**Status: release 1.0 signed off; release 1.1 in progress, not signed
-off.** Release 1.0 is commit e768639. One `make signoff` in a new clone with
+**Status: release 1.0 signed off; release 1.1 signed off at both levels
+with `--record`, release runs not made.** Release 1.0 is commit e768639. One `make signoff` in a new clone with
 an empty build folder at that commit gave SIGNOFF PASS at `srf_slice` and at
 `srf_top`, every check of our own passed on the same build, and both levels
 then passed their release runs (`signoff run --release`, record compared)
@@ -24,10 +24,12 @@ on that build (`runs/release-1.0.rst`, `doc/release.rst`). To build release
 
 The head of main holds release 1.1, which recovers power and area (the
 macros' clock gate in each slice, an early clock branch for the west port
-registers). Its slice has passed sign-off (SIGNOFF PASS, 15.45 mW against
-22.7). The top has been built on it to the repaired layout but has not been
-signed off, and the release 1.1 runs have not been made. The table below is
-release 1.0's; release 1.1's figures so far follow it.
+registers, slice input budgets from flat timing). On the build of commit
+617351a both levels gave SIGNOFF PASS with `--record`: the slice at
+15.35 mW, the block at 133.7 mW against 192.5. Two of its new targets and
+the top's hold target in shift mode are missed, and the release 1.1 runs
+have not been made. The table below is release 1.0's; release 1.1's
+follows it.
 
 ## Targets and results
 
@@ -63,70 +65,84 @@ top's own logic 32,635. Routed, a slice has 25,938 cells and the top
 52,511, taps and fill aside, 260,015 in all (`doc/spec.rst`, first
 estimates).
 
-## Release 1.1 so far
+## Release 1.1
 
-Release 1.1 changes two things and nothing else: a clock gate ahead of each
-slice's four macros (`runs/slice-7-macro-gate.rst`) and an early branch of
-the top's tree for the west port registers (`runs/top-11-early-clock.rst`,
-`runs/top-12-release-1.1.rst`). The slice figures are from its sign-off run
-(`--record`) at the head of main; the top's are from the flow and from a
-sign-off run of the timing and power checks alone, so they are not signed
-off.
+Release 1.1 recovers power and area without a change of function, ports,
+outline or locked limits: a clock gate ahead of each slice's four macros
+(`runs/slice-7-macro-gate.rst`), an early branch of the top's tree for the
+west port registers (`runs/top-11-early-clock.rst`), minimum input delays of
+the slice taken from flat timing and scan chains ordered by clock leaf
+(`runs/slice-8-input-budgets.rst`), and a last hold repair of the top on
+sign-off's own constraints (`runs/top-13-slice-budgets.rst`). The figures
+are from the sign-off runs with `--record` of both levels on the build of
+commit 617351a, and from our own checks on that build. The release runs
+(`make signoff` from a clean checkout, then `--release` at both levels) have
+not been made.
 
-| Figure | 1.0 | 1.1 target | 1.1 so far | Where |
+| Figure | 1.0 | 1.1 target | 1.1 | Where |
 |---|---|---|---|---|
-| Slice power at SS on the workload | 22.7 mW | at most 17 mW | 15.45 mW | slice sign-off, SIGNOFF PASS |
-| Block power at SS on the workload | 192.5 mW | at most 150 mW | 134.7 mW | top sign-off `power`, partial run |
-| Hold buffers at the west ports and the early edge | 2,706 | at most 300 | 1,159 (missed) | `make hold-check` |
-| Top hold at FF | +5.1 ps | at least +5 ps | +5.1 ps | top sign-off `slack`, partial run |
-| Top setup at SS | +87.5 ps | not negative | +94.7 ps | top sign-off `slack`, partial run |
-| Slice setup, hold | +67.7, +11.0 ps | not negative | +74.6, +10.3 ps | slice sign-off |
-| Flat timing | +77.5, +4.3 ps | not negative | +80.1, +2.6 ps | `make flat-timing` |
+| Slice power at SS on the workload | 22.7 mW | at most 17 mW | 15.35 mW | slice sign-off |
+| Block power at SS on the workload | 192.5 mW | at most 150 mW | 133.7 mW | top sign-off `power` |
+| Hold buffers at the west ports and the early edge | 2,706 | at most 300 | 1,121 (missed) | `make hold-check` |
+| Hold buffers a slice on input paths | most of 2,389 | at most 100 | 1,541 (missed) | `make slice-hold-check` |
+| Slice placed cells | 25,938 | at most 25,938 | 25,454 | slice sign-off |
+| Top hold at FF | +5.1 ps | at least +5 ps | +5.1 ps in func, +3.6 ps in shift (missed) | top sign-off `slack` |
+| Top setup at SS | +87.5 ps | not negative | +93.0 ps | top sign-off `slack` |
+| Port registers from the mean clock arrival | 15.1 / 16.6 ps | at most 62.5 ps at every corner | slice 9.0 ps, top 57.4 ps | sign-off `clocks` |
+| Slice setup, hold | +67.7, +11.0 ps | not negative | +52.6, +7.3 ps | slice sign-off |
+| Flat timing, setup at SS, hold at FF | +77.5, +4.3 ps | not negative | +75.7, +5.0 ps in both modes | `make flat-timing` |
+| Static IR drop, slice / top | 0.48% / 1.30% | 1.0% / 1.5% | 0.37% / 0.89% | sign-off `ir` |
+| Sign-off | SIGNOFF PASS, release runs | SIGNOFF PASS at both levels from one clean `make signoff`, then `--release` at both | slice SIGNOFF PASS; top SIGNOFF PASS; release runs not made | `signoff run --record` |
 
-The west ports miss their target: the branch lies 50.5 to 56.7 ps ahead of
-the mean at SS, inside the 62.5 ps bound, but only 22.8 to 37.2 ps at FF,
-where most `bret_data` bits need 31 to 33 ps. This was the first approach;
-the target stays open with this figure. The top's timing is from the
-sign-off command's slack check alone after the repair round on its own
-extraction, and the block's power from its power check alone
-(`runs/top-12-release-1.1.rst`).
+Two of the new targets are missed, and both come from the early branch. At
+FF the branch lies only 25 to 37 ps ahead of the mean while it is held
+inside the 62.5 ps bound at SS, and most `bret_data` bits need 31 to 33 ps,
+so the west ports keep about one hold buffer a bit. The same branch launches
+the return data into the slices of the west half, 11.1 ps after their mean
+at FF, so the slice's minimum input delay for `ret_data` is 6 ps and each
+slice pads its 512 return bits itself (1,389 of its 1,541 buffers on input
+paths). Two more approaches at the west ports leave one buffer a bit, 536 in
+all, but bring the return data into the slices under that minimum, so they
+are kept as a patch of the flow (`runs/top-16-west-ports.rst`) until the
+two budgets are set together.
 
 ## Open items
 
-`signoff/pending` is empty. These items stand open at release, each with its
-figure and cause:
+`signoff/pending` lists the two release 1.1 targets that our own checks
+miss. These items stand open, each with its figure and cause:
 
-- **Release 1.1 is not signed off.** The top has not had a sign-off run on
-  the early branch and the new slice views, and the release 1.1 runs
-  (`make signoff` from a clean checkout with `--record`, then `--release`
-  at both levels) have not been made. A top sign-off run takes about 2.5
-  hours.
-- **Hold buffers at the west ports.** Release 1.0 has 2,479 hold buffers on
-  `bret_data` and 227 on `m2s_req`. The port budgets have a minimum of 0 ps
-  against the mean clock arrival, and the 5% derates on about 375 ps of tree
-  leave each input about 40 ps short. Release 1.1 clocks the west port
-  registers from an early branch of the tree. On the 1.1 slice views (run
-  top-12) the west ports and the early edge still hold 1,159 buffers
-  against the target of 300, because the branch gains only 22.8 to 37.2 ps
-  at FF when it is held inside the 62.5 ps bound at SS (R11-1 in
-  `doc/design_review.rst`). Three leaf buffers of the tree that the branch
-  left with no load are still in the layout.
+- **Release runs of 1.1.** Both levels have sign-off runs with `--record`
+  on the 1.1 layouts, but `make signoff` from a clean checkout and
+  `signoff run --release` at both levels have not been made. A top sign-off
+  run takes about 2.3 hours at `-j 12`.
+- **Top hold in shift mode** (target at least +5 ps): +3.6 ps at FF at
+  sign-off, because the last hold repair asks for 1 ps on sign-off's own
+  constraints (`runs/top-13-slice-budgets.rst`). Functional mode has
+  +5.1 ps.
+- **Hold buffers at the west ports** (target 300): 1,121 on run top-13,
+  against 2,706 in 1.0. The early branch gains only 25 to 37 ps at FF while
+  it is held inside the 62.5 ps bound at SS (R11-1 in
+  `doc/design_review.rst`). The best approach so far, 536, is kept as a patch
+  (`runs/top-16-west-ports.rst`).
+- **Hold buffers on the slice's input paths** (target 100): 1,541 a slice,
+  1,389 of them on `ret_data`, which the early branch launches into the west
+  slices 11.1 ps after their mean at FF (`runs/slice-8-input-budgets.rst`).
+  A top that delivered the return data about 25 ps later would let the slice
+  drop nearly all of them. The slice has 25,454 placed cells, under 1.0's
+  25,938.
+- **A slice input under its budget.** On top-13, `cfg_*` reaches slice 4 at
+  -3.6 ps at FF against its minimum of 11 ps. The aging compare behind those
+  pins leaves +91.4 ps of hold in flat timing (`doc/integration.rst`).
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
   between columns 2 and 3 and at the east end, and detailed routing ends
   with no marker.
-- **Block size.** The block has about 260,000 placed cells against the plan's
+- **Block size.** The block has about 254,000 placed cells against the plan's
   216,000, because the top has twice its estimated cells (`doc/spec.rst`).
 - **Estimates.** `fakeram7_128x64` has a typical timing view only, read at
   every corner, and an empty GDS, which sign-off takes as a black box. The
-  slice's timing at the macro pins, the macros' power (21.1 of the slice's
-  22.7 mW) and DRC and LVS inside the macro outlines rest on that.
-- **Slice area in release 1.1.** The 1.1 slice has 1,444 more placed cells
-  (27,382) and 156 um2 more cell area (3.6%) than 1.0's, most of them hold
-  buffers on the `ret_data` inputs, whose minimum input delay of 0 at the
-  mean arrival leaves each bit about 23 ps short at FF. The repair on the
-  new placement padded more of them than on 1.0's
-  (`runs/slice-7-macro-gate.rst`). The die is unchanged.
+  slice's timing at the macro pins, the macros' power (13.5 of the slice's
+  15.35 mW) and DRC and LVS inside the macro outlines rest on that.
 - **Equivalence proof in CI.** From release 1.1 the slice's proof runs
   with the checker's control rule off, because with the macros' clock behind
   a clock gate that rule's one point stayed undecided within the budget. The
@@ -136,7 +152,8 @@ figure and cause:
 - **DRC sample.** The sign-off command runs the kit's deck on a sample of
   windows. With a second draw (`--seed 2`) on release 1.0's build, 60 of the
   slice's 117 windows and about 438 of the top's 1,568 have been checked,
-  with no violation in either draw (`runs/release-1.0.rst`).
+  with no violation in either draw (`runs/release-1.0.rst`). The 1.1 runs
+  used the default draw (36 and 314 windows).
 
 ## RTL freeze
 
@@ -164,6 +181,8 @@ sign-off command. Rumur (Debian package `rumur`) runs the protocol models.
 | `make handoff handoff-check` | the views for the chip in `build/handoff/`, read back against the routed levels (`doc/integration.rst`) |
 | `make own-checks flat-timing` | scan shift through every chain, the target and hit-latency checks, and flat timing, on the routed levels |
 | `make xcheck line-map tests` | the four-state reset check, the line map check, the floorplan check and the withdrawn-shape stop |
+| `make slice-hold-check` | the routed slice's hold buffers by group (input paths, scan, elsewhere), failing above `SLICE_HOLD_LIMIT` (100) on input paths |
+| `make top-hold` | the top's last hold repair, on the constraints and SPEF of sign-off's slack check of the repaired top |
 | `make hold-check TOP_RUN=NAME` | the routed top's hold buffers by group (west ports, early group's edge, scan, elsewhere), failing above `HOLD_LIMIT` (300) at the west ports and the early edge together |
 | `make own-checks-fault xcheck-fault line-map-fault handoff-check-fault hold-check-fault` | each own check on its bad input from `tests/cases/`, which it must fail |
 | `make ci-flow` | the slice through global placement, its checks and the equivalence proof |
