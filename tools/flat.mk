@@ -13,6 +13,8 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_SDC_func := $(TOP_SDC)
 FLAT_SDC_shift := $(TOP_SHIFT_SDC)
+FLAT_SLICE_SDC_func := constraints/srf_slice_func.sdc
+FLAT_SLICE_SDC_shift := constraints/srf_slice_shift.sdc
 FLAT_LIBS_SS := $(SS_LIBS) $(srf_slice_MACRO_LIBS)
 FLAT_LIBS_FF := $(FF_LIBS) $(srf_slice_MACRO_LIBS)
 FLAT_UNANNOTATED_LIMIT ?= 10
@@ -20,7 +22,7 @@ FLAT_THREADS := 4
 FLAT_TIMEOUT ?= 900
 
 # Environment of one run: $(call flat_env,MODE,CORNER,OUT)
-flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(FLAT_SDC_$(1)) \
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_SLICE_SDC=$(FLAT_SLICE_SDC_$(1)) \
     FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(2).spef \
     FLAT_SLICE_COUNT=8 FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
@@ -31,7 +33,7 @@ flat_session = env $(2) timeout $(FLAT_TIMEOUT) $(call pnr_session,$(1)/flat.log
 # Each run keeps its status, so that a failing run leaves the other three to run and the summary fails.
 # $(call flat_run,MODE,CORNER)
 define flat_run
-$(FLAT_OUT)/$(1)_$(2)/status: flow/flat_timing.tcl $(FLAT_SDC_$(1)) $(FLAT_LIBS_$(2)) $(FLAT_TOP_NETLIST) \
+$(FLAT_OUT)/$(1)_$(2)/status: flow/flat_timing.tcl $(FLAT_SDC_$(1)) $(FLAT_SLICE_SDC_$(1)) $(FLAT_LIBS_$(2)) $(FLAT_TOP_NETLIST) \
     $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_PARASITICS)/$(2).spef
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@echo "flat timing, $(1) mode at $(2): $$(@D)/flat.log"
@@ -63,6 +65,11 @@ flat-timing: $(FLAT_STATUS)
 	        failed=1; grep -h '^FLAT FAIL' $$(dirname $$status)/flat.log \
 	            || echo "FLAT FAIL: $$(dirname $$status) ended with status $$(cat $$status)"; \
 	    fi; \
+	done; \
+	for mode in $(FLAT_MODES); do \
+	    python3 scripts/check_budgets.py --sdc constraints/srf_slice_$$mode.sdc \
+	        --arrivals $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$$mode\_$(corner)/slice_inputs_by_instance.tsv) \
+	        | tee $(FLAT_OUT)/budgets_$$mode.txt || failed=1; \
 	done; [ $$failed = 0 ]
 
 # Bad inputs
