@@ -237,6 +237,18 @@ $(SLICE_VIEWS)/srf_slice.lef: $(SLICE_VIEWS)/srf_slice_SS.lib
 .PHONY: slice-views
 slice-views: $(SLICE_VIEWS)/srf_slice_SS.lib $(SLICE_VIEWS)/srf_slice_FF.lib $(SLICE_VIEWS)/srf_slice_TT.lib $(SLICE_VIEWS)/srf_slice.lef
 
+# Hold of each group of slice inputs at FF on the routed slice and the flow's extraction, one mode a
+# session: the worst slack at the group's minimum input delay, and the figure at which the slice would pad
+# none of its bits (doc/flow.rst, minimum input delays).
+.PHONY: slice-input-hold
+slice-input-hold: $(SLICE_VIEWS)/srf_slice_FF.lib
+	for mode in func shift; do \
+	    (cd $(SLICE) && env $(SLICE_TREE_ENV) CORNER=FF PREVIOUS=6_3_finish SLICE_SPEF=$(CURDIR)/$(SLICE)/views_FF.spef \
+	        SLICE_SDC=constraints/srf_slice_$$mode.sdc INPUT_HOLD_OUT=$(CURDIR)/$(SLICE)/input_hold_$$mode.tsv \
+	        $(call pnr_session,input_hold_$$mode.log,$(CURDIR)/$(SLICE_FLOW)/input_hold.tcl) > /dev/null) || exit 1; \
+	    echo "$$mode:"; column -t $(SLICE)/input_hold_$$mode.tsv; \
+	done
+
 # Macro paths of the routed slice, one corner a session: slack into and out of the macros, the macro
 # gate's enable, and the macros' clock arrival against the registers' mean. MACRO_PATHS_STAGE names
 # another routed stage folder to compare with.
@@ -329,6 +341,18 @@ HOLD_DEF ?= $(TOP)/$(TOP_LAST).def
 HOLD_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 HOLD_DIR := build/checks/hold
+
+# The slice budgets on a table where cfg_* reaches u_slice_4 under its minimum must fail.
+.PHONY: budget-check-fault
+budget-check-fault: scripts/check_budgets.py tests/cases/slice_inputs_cfg_early.tsv
+	mkdir -p build/tests/flat
+	if python3 scripts/check_budgets.py --sdc constraints/srf_slice_func.sdc \
+	    --arrivals tests/cases/slice_inputs_cfg_early.tsv > build/tests/flat/budgets_fault.log; then \
+	    echo "FAIL: the budget check passed cfg_* under its minimum"; exit 1; fi
+	grep -q '^BUDGET FAIL: cfg: 1 instance runs below .* in u_slice_4$$' build/tests/flat/budgets_fault.log
+	test $$(grep -c '^BUDGET FAIL' build/tests/flat/budgets_fault.log) = 1
+	@echo "PASS: cfg_* under its minimum failed the budget check"
+
 
 .PHONY: hold-check slice-hold-check hold-check-fault
 hold-check:

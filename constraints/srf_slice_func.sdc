@@ -66,3 +66,15 @@ set_input_delay {*}$core_io -max 820 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_io -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_io -max 820 [get_ports scan_out[*]]
 set_output_delay {*}$core_io -min 0 [get_ports scan_out[*]]
+
+# Minimum input delays by group, counted from the mean clock arrival at the slice's registers in both
+# modes. Each is a requirement on the top that drives the slice: flat timing fails where an instance's
+# earliest arrival at a group is below it. Derivation: doc/flow.rst, minimum input delays.
+set min_input_groups {
+    req {req_*} ret_data {ret_data*} ret {ret_valid ret_entry* ret_miss} bq_ack {bq_ack*} cfg {cfg_*}
+    rst_n {rst_n} gat_ready {gat_ready} scan {scan_en scan_in*}
+}
+set min_input_delays {req -15 ret_data 45 ret 5 bq_ack 16 cfg -44.2 rst_n 29 gat_ready 68 scan 12}
+foreach {group patterns} $min_input_groups {
+    set_input_delay {*}$core_io -min [dict get $min_input_delays $group] [get_ports $patterns]
+}

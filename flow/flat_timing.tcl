@@ -158,11 +158,17 @@ report_clock_skew -hold >> $out/clock_skew.rpt
 # pins are left out of the mean, as in the slice's constraints.
 set slice_clock [get_property [lindex [get_property [get_pins [lindex $slices 0]/clk] clocks] 0] name]
 set latencies [lindex [::clock_arrival::sinks $slice_clock] 1]
-set input_groups {
-    req {req_*} ret_data {ret_data*} ret {ret_valid ret_entry* ret_miss} bq_ack {bq_ack*} cfg {cfg_*}
-    rst_n {rst_n} gat_ready {gat_ready} scan {scan_en scan_in*}
+# The groups are read from the slice's constraints of this mode, which set a minimum input delay for each.
+# Those minimums are a requirement on the top, which scripts/check_budgets.py checks on the table of each
+# instance's earliest arrival by group (slice_inputs_by_instance.tsv).
+set slice_sdc_text [read [set sdc_file [open $::env(FLAT_SLICE_SDC)]]]
+close $sdc_file
+if {![regexp {\nset min_input_groups \{(.*?)\n\}} $slice_sdc_text -> input_groups]} {
+    puts "FLAT FAIL: $mode $corner: no input groups in $::env(FLAT_SLICE_SDC)"
+    exit 1
 }
 set earliest {}
+set by_instance [open $out/slice_inputs_by_instance.tsv w]
 foreach slice $slices {
     set own {}
     dict for {pin latency} $latencies {
@@ -174,18 +180,29 @@ foreach slice $slices {
     }
     set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
     dict for {group patterns} $input_groups {
+        set first {}
         foreach pattern $patterns {
             foreach port [get_pins $slice/$pattern -filter "direction == input"] {
                 set arrival [get_property $port arrival_min]
                 if {$arrival eq "" || $arrival eq "INF" || $arrival > 1e6} continue
                 set offset [expr {$arrival - $mean}]
+                if {![llength $first] || $offset < [lindex $first 0]} {
+                    set first [list $offset [get_full_name $port]]
+                }
                 if {![dict exists $earliest $group] || $offset < [lindex [dict get $earliest $group] 0]} {
                     dict set earliest $group [list $offset [get_full_name $port] $mean]
                 }
             }
         }
+        if {[llength $first]} {
+            puts $by_instance [join [list $mode $corner $slice $group [format %.1f [lindex $first 0]] \
+                [lindex $first 1]] \t]
+        } else {
+            puts $by_instance [join [list $mode $corner $slice $group none none] \t]
+        }
     }
 }
+close $by_instance
 set arrivals [open $out/slice_inputs.tsv w]
 dict for {group patterns} $input_groups {
     if {![dict exists $earliest $group]} {

@@ -126,7 +126,7 @@ TOP_HOLD_INPUT := $(TOP)/hold_input
 TOP_HOLD_SIGNOFF := build/signoff/srf_top_hold_input
 TOP_HOLD_VIEW_FILES := $(foreach mode,func shift,$(TOP_HOLD_SIGNOFF)/timing/$(mode)/FF/effective.sdc) \
     $(TOP_HOLD_SIGNOFF)/parasitics/FF.spef
-TOP_LAST_HOLD_MARGIN ?= 1
+TOP_LAST_HOLD_MARGIN ?= 5
 
 $(TOP_HOLD_INPUT)/srf_top.def: $(TOP)/6_1_eco.odb
 	mkdir -p $(@D)
