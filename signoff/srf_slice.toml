@@ -30,13 +30,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets of the slice, derived from the top's pipeline in doc/flow.rst
+# Port budgets of the slice, derived from the top's pipeline in doc/flow.rst. The first figure of each
+# input_ns is the group's minimum input delay, a requirement on the top that the block's flat timing checks
+# on every instance (doc/flow.rst, minimum input delays); it matches min_input_delays in both SDC files.
 
 [[timing.port]]
-name = ["req_*", "ret_*"]
+name = ["req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [-0.015, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ret_data*"]
+modes = ["func"]
+input_ns = [0.006, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ret_valid", "ret_entry*", "ret_miss"]
+modes = ["func"]
+input_ns = [0.005, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["crd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.15]
 load_ff = 5.0
 
 [[timing.port]]
@@ -48,7 +67,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["gat_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.068, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -58,20 +77,90 @@ output_ns = [0.0, 0.35]
 load_ff = 5.0
 
 [[timing.port]]
-name = ["bq_*", "crd_*", "evt_*", "cfg_*", "rst_n"]
+name = ["bq_ack*"]
 modes = ["func"]
-input_ns = [0.0, 0.15]
+input_ns = [0.016, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [-0.0381, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.029, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bq_*", "evt_*"]
+modes = ["func"]
 output_ns = [0.0, 0.15]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.012, 0.82]
+output_ns = [0.0, 0.82]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_*", "clk"]
+name = ["clk"]
 modes = ["func"]
 input_ns = [0.0, 0.82]
-output_ns = [0.0, 0.82]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["shift"]
+input_ns = [-0.015, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ret_data*"]
+modes = ["shift"]
+input_ns = [0.006, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ret_valid", "ret_entry*", "ret_miss"]
+modes = ["shift"]
+input_ns = [0.005, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["gat_ready"]
+modes = ["shift"]
+input_ns = [0.068, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bq_ack*"]
+modes = ["shift"]
+input_ns = [0.016, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [-0.0381, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.029, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.012, 5.25]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["*"]

@@ -28,5 +28,6 @@ dict for {group patterns} $groups {
         [format %.1f [expr {[dict get $budgets $group] - $slack + $hold_margin}]] $end] \t]
 }
 close $out
+puts [format "input hold: worst hold slack of the slice %.1f ps" [worst_slack -min]]
 report_checks -from [get_ports [dict get $groups ret_data]] -path_delay min -fields {slew cap} -digits 1 \
     -format full_clock_expanded

@@ -51,9 +51,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Timing repair
-# The hold margin is the largest difference measured between the flow's extraction and sign-off's (doc/flow.rst).
+# The hold margin covers the few ps that the top's flat timing reads worse than the slice alone.
 set setup_margin 10
-set hold_margin 5.9
+set hold_margin 12
 
 # Routing
 set signal_layers M2-M6
