@@ -266,4 +266,34 @@ final netlists), the protocol models, and the top's run top-8.
        22.7 mW, and with it 15.45 mW.
      - slice sign-off ``mutants``, ``power`` and ``goals``
      - covered
+   * - R11-5
+     - Every slice pads its 512 return bits for the west instances: 1,389
+       hold buffers a slice, about 11,000 in the block. A minimum input
+       delay set from the slice's side would let the top pad only the
+       branches that need it.
+     - serious
+     - Tried with 45 ps, the lowest figure at which the slice's repair pads
+       next to none of the bits (9): the block has 10,066 fewer placed
+       cells and flat timing meets hold, but the top's repair pads only to
+       the slice's view and delivers the return data at 8.2 ps, under the
+       minimum, so the contract (R11-6) fails. Not kept; the return data
+       keeps 6 ps and the slice pads it (``runs/slice-9-return-budget.rst``,
+       ``runs/top-17-budget-contract.rst``).
+     - ``make slice-input-hold``, ``make slice-hold-check``, ``make
+       flat-timing`` with its budget check (slice-9, top-17)
+     - open, target missed
+   * - R11-6
+     - The slice's minimum input delays are a requirement on the top, and
+       nothing checked that the top meets them: on top-13 ``cfg_*`` reached
+       slice 4 at −3.6 ps against 11 ps.
+     - serious
+     - Flat timing writes each instance's earliest arrival by group, and
+       ``scripts/check_budgets.py`` fails where one is below its group's
+       minimum, read from the slice's constraints; its fault case runs in
+       CI. ``cfg_*`` takes −38.1 ps, the figure at which the slice pads
+       none of its bits. The slice's sign-off configuration bars each
+       group's minimum at its figure.
+     - ``make flat-timing``, ``make budget-check-fault`` (CI), slice
+       sign-off ``sdc`` (top-17)
+     - open, ``ret_data`` at 4.4 ps against 6 ps on top-17
 

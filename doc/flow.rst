@@ -338,23 +338,27 @@ Minimum input delays
 ~~~~~~~~~~~~~~~~~~~~
 
 In the block every slice input is driven by a top register, so it arrives a
-clock-to-output and a wire after the top's clock edge. The minimum input delay
-of each group is the earliest arrival that flat timing finds at that group's
-pins over the eight instances, counted from the mean clock arrival at the
-registers of the slice that it enters, less 5 ps. The same figure applies at
-every corner and in both modes, so it is taken at FF, where the arrivals are
-smaller. Flat timing writes the table below on each run
-(``slice_inputs.tsv``). It was taken on the top of release 1.1 as first routed
-(run ``top-12``), with the release 1.0 minimum of 0 in the slice. Both modes
-give the same arrivals within 0.4 ps.
+clock-to-output and a wire after the top's clock edge. Each group of inputs
+has one minimum input delay, counted from the mean clock arrival at the
+slice's registers, in both modes and at every corner. The figures stand in
+both constraint files (``min_input_delays``) and, as the first figure of each
+port entry's ``input_ns``, in the slice's sign-off configuration. They are a
+requirement on the top: flat timing writes each instance's earliest arrival
+by group (``slice_inputs_by_instance.tsv``), and ``scripts/check_budgets.py``
+fails where one is below its group's minimum. ``make budget-check-fault``
+holds ``cfg_*`` under its minimum at ``u_slice_4`` and must fail; CI runs it.
+
+Each group takes the earliest arrival that flat timing found at FF over the
+eight instances on the top of run ``top-12``, less 5 ps, but ``cfg_*``,
+which takes the figure at which the slice pads none of its bits (below).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 14 38
 
    * - Inputs
-     - SS
-     - FF
+     - Top-12, SS
+     - Top-12, FF
      - Minimum
      - Earliest at
    * - ``req_*``
@@ -381,8 +385,8 @@ give the same arrivals within 0.4 ps.
    * - ``cfg_*``
      - 21.6 ps
      - 16.4 ps
-     - 11 ps
-     - ``u_slice_1/cfg_age_limit[2]``
+     - −38.1 ps
+     - ``u_slice_1/cfg_age_limit[2]``; the slice's figure
    * - ``rst_n``
      - 85.0 ps
      - 34.0 ps
@@ -399,19 +403,42 @@ give the same arrivals within 0.4 ps.
      - 12 ps
      - ``u_slice_2/scan_in[16]``
 
-The slice's own analysis is then a little pessimistic. Its input delay counts
+``make slice-input-hold`` reports each group's worst hold slack at FF on the
+routed slice and the flow's extraction, in both modes, and the figure at
+which the slice would pad none of its bits: the group's minimum, less its
+worst slack, plus the repair margin.
+
+Every ``cfg_*`` bit passes the aging compare of all 64 entries before it
+reaches a register. At the tree step, with a minimum of 11 ps, their worst
+hold slack at FF is +61.1 ps, so the slice pads none of them down to
+11 − 61.1 + 12 = −38.1 ps, the hold margin being 12 ps. That is their
+minimum now. The top of ``top-13`` delivered −3.6 ps at ``u_slice_4``, under
+the 11 ps that ``top-12`` had given and above the new figure.
+
+The slice's own analysis is a little pessimistic. Its input delay counts
 from the early arrival at the reference register, while flat timing counts
-from the mean, and at SS the FF figure is 30 ps short of the real arrival.
-The 5 ps cover a top layout whose paths come out a little faster.
+from the mean. The 5 ps cover a top layout whose paths come out a little
+faster.
 
 The return data is the costly group. Each bit goes to a line register of both
-lines, clocked behind their gates, and the slice alone needs about 20 ps more
-than the 6 ps that it gets at FF, and the 12 ps of hold margin on top. At the
-slices of the west half the data comes from the return's input register, which
-is on the top's early branch, so it arrives about 30 ps sooner than from a
-register at the mean. With these minimum delays the return data still takes
-1,389 of the slice's 1,541 hold buffers on input paths, against 2,038 of 2,249
-with a minimum of 0 (see ``runs/slice-8-input-budgets.rst``).
+lines, clocked behind their gates. The slice pads it for the west instances,
+whose return data comes from the top's early branch. A minimum set from the
+slice's side, with the top padding the return data after its fork, was tried
+in run ``slice-9`` and is not kept (``runs/slice-9-return-budget.rst``). With
+45 ps, the lowest figure at which the slice's repair pads next to none of
+the return bits (9), the block has 10,066 fewer placed cells and flat timing
+meets hold. But the top's repair pads only to the slice's timing view, and
+the west instances receive the return data 8.2 ps after their mean at FF,
+far under 45 ps. On the routed slice alone the worst bit needs 21.7 ps from
+the reference register, and the repair, on the global routes' estimate,
+pads bits at every figure tried below 45 ps. Both are more than the block
+needs.
+
+The hold margin stays 12 ps. The difference measured between the flow's
+extraction and sign-off's is 5.9 ps on top-12 (+5.1 against −0.83 ps at FF)
+and 2.0 ps on the slice of ``slice-9`` (+12.1 against +10.1 ps), and a margin of
+5.9 ps was used in that run. It is not kept with these minimums, because the
+release 1.1 slice was closed with 12 ps.
 
 Placement
 ---------

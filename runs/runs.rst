@@ -220,3 +220,19 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - 360
      - 0 router markers
      - 94,054
+   * - :doc:`slice-9-return-budget`
+     - repair round, flow's extraction (top); sign-off (slice)
+     - +81.3 (flat)
+     - 0
+     - +4.9 (flat)
+     - not read
+     - not read
+     - not taken
+   * - :doc:`top-17-budget-contract`
+     - last hold repair, flow's extraction
+     - +66.6 (flat)
+     - 0
+     - +4.1
+     - not read
+     - not read
+     - not taken

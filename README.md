@@ -108,7 +108,7 @@ two budgets are set together.
 
 ## Open items
 
-`signoff/pending` lists the two release 1.1 targets that our own checks
+`signoff/pending` lists the three release 1.1 figures that our own checks
 miss. These items stand open, each with its figure and cause:
 
 - **Release runs of 1.1.** Both levels have sign-off runs with `--record`
@@ -116,7 +116,7 @@ miss. These items stand open, each with its figure and cause:
   `signoff run --release` at both levels have not been made. A top sign-off
   run takes about 2.3 hours at `-j 12`.
 - **Top hold in shift mode** (target at least +5 ps): +3.6 ps at FF at
-  sign-off, because the last hold repair asks for 1 ps on sign-off's own
+  sign-off on top-13, whose last hold repair asked for 1 ps on sign-off's own
   constraints (`runs/top-13-slice-budgets.rst`). Functional mode has
   +5.1 ps.
 - **Hold buffers at the west ports** (target 300): 1,121 on run top-13,
@@ -124,15 +124,25 @@ miss. These items stand open, each with its figure and cause:
   it is held inside the 62.5 ps bound at SS (R11-1 in
   `doc/design_review.rst`). The best approach so far, 536, is kept as a patch
   (`runs/top-16-west-ports.rst`).
-- **Hold buffers on the slice's input paths** (target 100): 1,541 a slice,
-  1,389 of them on `ret_data`, which the early branch launches into the west
-  slices 11.1 ps after their mean at FF (`runs/slice-8-input-budgets.rst`).
-  A top that delivered the return data about 25 ps later would let the slice
-  drop nearly all of them. The slice has 25,454 placed cells, under 1.0's
-  25,938.
-- **A slice input under its budget.** On top-13, `cfg_*` reaches slice 4 at
-  -3.6 ps at FF against its minimum of 11 ps. The aging compare behind those
-  pins leaves +91.4 ps of hold in flat timing (`doc/integration.rst`).
+- **Hold buffers on the slice's input paths** (target 100): 1,681 a slice on
+  run top-17 (1,541 on slice-8), 1,445 of them on `ret_data`, which the early
+  branch launches into the west slices. A minimum set from the slice's side
+  (45 ps) left 9 and the block 10,066 cells smaller, but the top then
+  delivered the return data at 8.2 ps, far under it, so it is not kept
+  (`runs/slice-9-return-budget.rst`, R11-5).
+- **Slice budgets as a requirement on the top** (R11-6). Flat timing now
+  fails where an instance's earliest arrival at a group of slice inputs is
+  below the group's minimum (`scripts/check_budgets.py`, fault case in CI).
+  `cfg_*` takes −38.1 ps, derived from the slice's side, and meets it. On
+  top-17 the return data reaches slice 4 at 4.4 ps against 6 ps, so
+  `make flat-timing` fails there; flat hold itself is met
+  (`runs/top-17-budget-contract.rst`).
+- **Top hold at +4.1 ps on top-17** (target +5). The last hold repair now
+  asks for 5 ps in both modes; it resized one cell and the result still
+  reads +4.1 ps. The top has not been signed off on this layout.
+- **The constraints of 617351a lacked the slice budgets** that slice-8's
+  record describes: they set a minimum of 0 on every input. The budgets now
+  stand in both constraint files and in the slice's sign-off configuration.
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
   between columns 2 and 3 and at the east end, and detailed routing ends
