@@ -295,5 +295,5 @@ final netlists), the protocol models, and the top's run top-8.
        group's minimum at its figure.
      - ``make flat-timing``, ``make budget-check-fault`` (CI), slice
        sign-off ``sdc`` (top-17)
-     - open, ``ret_data`` at 4.4 ps against 6 ps on top-17
+     - open, ``ret_data`` at 4.4 ps against 6 ps on top-17 and release 1.1
 

@@ -135,84 +135,176 @@ figure and cause:
   about 438 of the top's 1,568 have been checked, with no violation in
   either draw (``runs/release-1.0.rst``).
 
-Release 1.1, in progress
-========================
+Release 1.1
+===========
 
-Release 1.1 recovers power and area without a change of function, ports,
-hit latency, throughput, outline or locked limits. It adds a clock gate
-ahead of each slice's four macros, which the macro's Liberty charges on
-every clock edge, and clocks the west port registers of the top from an
-early branch of the tree, so that their inputs need fewer hold buffers. The
-slice's minimum input delays now come from flat timing of the block, its
-scan chains are ordered by clock leaf once the tree is built, and the top
-gets a last hold repair on the constraints that sign-off wrote. Both levels
-have sign-off runs with ``--record`` on the build of commit 617351a. It
-is not released: the release runs have not been made.
+Release 1.1 is commit fd9a1b8. It recovers power and area without a change
+of function, ports, hit latency, throughput, outline or locked limits:
+
+* a clock gate ahead of each slice's four macros, which the macro's
+  Liberty charges on every clock edge (``runs/slice-7-macro-gate.rst``);
+* an early branch of the top's tree for the west port registers, so that
+  their inputs need fewer hold buffers (``runs/top-11-early-clock.rst``);
+* minimum input delays of the slice by group of inputs, taken from flat
+  timing of the block (``cfg_*`` from the slice's side), and scan chains
+  ordered by clock leaf
+  (``runs/slice-8-input-budgets.rst``, ``runs/top-17-budget-contract.rst``);
+* a last hold repair of the top on sign-off's own constraints and SPEF,
+  asking for 5 ps in both modes (``runs/top-13-slice-budgets.rst``);
+* a check in flat timing that every instance's earliest arrival at each
+  group of slice inputs is at least the group's minimum.
+
+Its figures come from one ``make signoff`` with the release bars
+(``SIGNOFF_OPTIONS=--release``) in a new clone of that commit with an empty
+build folder, recorded in ``runs/release-1.1.rst``.
+
+The design is signed off: the run gave SIGNOFF PASS at ``srf_slice`` and at
+``srf_top`` with the release bars, each with its record compared. Every
+check of our own passed on the same build but one: flat timing's budget
+check, where the return data reaches one slice instance 1.6 ps under its
+minimum input delay. So ``make signoff`` failed, and that miss is listed
+below and on ``signoff/pending``.
+
+Sign-off
+--------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 34
+   :widths: 16 84
 
-   * - Figure
+   * - Level
+     - ``make signoff SIGNOFF_OPTIONS=--release``
+   * - ``srf_slice``
+     - SIGNOFF PASS, 28 passed, record compared (19 of 19)
+   * - ``srf_top``
+     - SIGNOFF PASS, 29 passed, record compared (19 of 19)
+
+Figures against the targets
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Target
+     - Limit
      - 1.0
-     - 1.1 target
      - 1.1
-   * - slice power at SS on the workload
-     - 22.7 mW
-     - at most 17 mW
-     - 15.35 mW (``runs/slice-8-input-budgets.rst``)
-   * - block power at SS on the workload
-     - 192.5 mW
-     - at most 150 mW
-     - 133.7 mW, each slice at 15.35 mW (``runs/top-13-slice-budgets.rst``)
-   * - hold buffers at the west ports and the early edge
-     - 2,706
-     - at most 300
-     - 1,121, missed
-   * - hold buffers a slice on input paths
-     - most of 2,389
-     - at most 100
-     - 1,541, missed
-   * - slice placed cells
-     - 25,938
-     - at most 25,938
-     - 25,454
-   * - top hold at FF
-     - +5.1 ps
-     - at least +5 ps
-     - +5.1 ps in functional mode, +3.6 ps in shift (missed)
-   * - port registers from the mean arrival
-     - 15.1 / 16.6 ps
-     - at most 62.5 ps
-     - slice 9.0 ps, top 57.4 ps
-   * - slice setup and hold
+   * - hit latency
+     - at most 11 cycles
+     - worst 11, workload 10
+     - worst 11 in the ``hits`` run, 10 in the workload, on the RTL and on
+       both levels' final netlists
+   * - DRS lines, M2S requests per cycle
+     - at least 1.0
+     - 1.000, 1.000
+     - 1.000, 1.000
+   * - fill and hit per slice
+     - every 4 cycles
+     - 4.000 cycles
+     - 4.000 cycles
+   * - slack, slice
+     - not negative
      - +67.7, +11.0 ps
+     - setup +57.7 ps at SS, hold +8.4 ps at FF
+   * - slack, top
      - not negative
-     - +52.6, +7.3 ps
-   * - flat timing, setup at SS and hold at FF
+     - +87.5, +5.1 ps
+     - setup +85.9 ps at SS, hold +5.4 ps at FF in both modes
+   * - top hold at FF (1.1 target)
+     - at least +5 ps
+     - +5.1 ps
+     - +5.4 ps
+   * - flat timing
+     - not negative
      - +77.5, +4.3 ps
-     - not negative
-     - +75.7, +5.0 ps in both modes
-   * - sign-off
-     - SIGNOFF PASS, release runs
-     - SIGNOFF PASS from one clean ``make signoff``, then ``--release``
-     - slice SIGNOFF PASS, top SIGNOFF PASS, with ``--record``; release runs
-       not made
+     - setup +66.6 ps at SS, hold +4.1 ps at FF, in both modes
+   * - slice minimum input delays at every instance
+     - each group's minimum
+     - not checked
+     - met but for ``ret_data`` at ``u_slice_4``: 4.4 ps against 6 ps (missed)
+   * - port registers from the mean arrival
+     - at most 62.5 ps
+     - 15.1, 16.6 ps
+     - slice 8.6 ps, top 56.2 ps
+   * - static IR drop
+     - 1.0% slice, 1.5% top
+     - 0.48%, 1.30%
+     - 0.37%, 0.89%
+   * - slice power at SS on the workload (1.1 target)
+     - at most 17 mW
+     - 22.7 mW
+     - 15.38 mW
+   * - block power at SS on the workload (1.1 target)
+     - at most 150 mW
+     - 192.5 mW
+     - 134.0 mW
+   * - slice placed cells (1.1 target)
+     - at most 25,938
+     - 25,938
+     - 25,533
+   * - hold buffers at the west ports and the early edge (1.1 target)
+     - at most 300
+     - 2,706
+     - 1,158 (missed)
+   * - hold buffers on a slice's input paths (1.1 target)
+     - at most 100
+     - most of 2,389
+     - 1,681 (missed)
+   * - partition utilization
+     - 52%
+     - 52.04% at the floorplan
+     - 52.04% at the floorplan, 56.35% routed
+   * - channels
+     - at most 12 µm
+     - 10.0 µm
+     - 10.0 µm, all six
+   * - SLVT share
+     - at most 28%
+     - 0.82%
+     - 1.44% of the chip (slice 1.22%, top 2.34%)
+   * - scan
+     - chains of at most 400 flops
+     - 194 chains, at most 376
+     - 20 chains of at most 302 flops a slice, 194 chains of at most 376 flops
+       in all, every one shifts
+   * - withdrawn 64x256 shape
+     - none
+     - none
+     - none in 6 netlists, the hand-off copies included
 
-Open items of 1.1:
+The block has 253,843 placed cells (eight slices of 25,533 and the top's
+49,579), against 260,015 in 1.0. Views are built and read back as in 1.0
+(``make handoff handoff-check``, 11 views a level, both passed).
 
-* ``make signoff`` from a clean checkout with ``--record`` and
-  ``signoff run --release`` at both levels.
-* Top hold in shift mode at FF, +3.6 ps against at least +5 ps: the last
-  hold repair asks for 1 ps on sign-off's constraints.
-* The west ports' target, missed after three approaches: the branch gains
-  only 25 to 37 ps at FF while it is held inside the 62.5 ps bound at SS
-  (R11-1 in :doc:`design_review`). The best, 536 buffers, brings the return
-  data into the west slices under their minimum input delay and is kept as
-  a patch (``runs/top-16-west-ports.rst``).
-* The slice's input paths keep 1,541 hold buffers against 100, 1,389 of them
-  on the return data that the early branch launches.
-* On top-13 ``cfg_*`` reaches slice 4 under its minimum input delay, with
-  +91.4 ps of hold behind it in flat timing.
+Open items of 1.1
+-----------------
+
+* **Return data under its minimum at one slice.** Flat timing's budget
+  check fails: ``ret_data`` reaches ``u_slice_4`` at 4.4 ps after the mean
+  clock arrival of its registers at FF, against the slice's minimum of 6 ps.
+  Flat hold is met (+4.1 ps), since the slice pads the return data to its
+  minimum with a 12 ps margin. The top's last hold repair pads to the
+  slice's view, which does not carry the minimum, and two ways of giving
+  it the minimum in the view's frame were tried and not kept
+  (``runs/release-1.1.rst``). Listed as ``budget-contract:srf_top``.
+* **Hold buffers at the west ports** (target 300): 1,158. The early branch
+  gains only 25 to 37 ps at FF while it is held inside the 62.5 ps bound at
+  SS (R11-1 in :doc:`design_review`). The best of three approaches, 536, is
+  kept as a patch (``runs/top-16-west-ports.rst``), since it brings the
+  return data into the west slices earlier than their minimum.
+* **Hold buffers on the slice's input paths** (target 100): 1,681 a slice,
+  1,445 of them on ``ret_data``, which the early branch launches into the
+  west slices. A minimum set from the slice's side (45 ps) left 9, but the
+  top then delivered the return data far under it
+  (``runs/slice-9-return-budget.rst``, R11-5).
+* About 2,780 nets cross the spine's worst cut against the plan's 1,710
+  (DR-9); detailed routing ends with no marker.
+* The block has 253,843 placed cells against the plan's 216,000.
+* Figures that rest on the memory's typical-only timing view or its empty
+  GDS are estimates, as in 1.0.
 * The slice's equivalence proof in CI runs with the checker's control rule
-  off since the gate was added (``tools/README.rst``).
+  off since the macros' clock gate was added (``tools/README.rst``).
+  Sign-off's own ``equiv`` check passes on the final slice.
+* The DRC deck reads a sample of windows: 36 of the slice's 117 and 314 of
+  the top's 1,568 in the release run's draw.

@@ -236,3 +236,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - not read
      - not read
      - not taken
+   * - :doc:`release-1.1`
+     - sign-off, both levels, release bars
+     - +85.9
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - 93,901

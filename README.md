@@ -9,33 +9,30 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 <img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of run top-13, the release 1.1 layout at
-commit 617351a, signed off with `--record` (`runs/top-13-slice-budgets.rst`),
-with signal routing on M1 to M7 over the eight slice abstracts. Release
-1.0's routed top looks the same at this scale.
+The picture is the routed top of the release 1.1 run at commit fd9a1b8
+(`runs/release-1.1.rst`), with signal routing on M1 to M7 over the eight
+slice abstracts. Release 1.0's routed top looks the same at this scale.
 
-**Status: release 1.0 signed off; release 1.1 signed off at both levels
-with `--record`, release runs not made.** Release 1.0 is commit e768639. One `make signoff` in a new clone with
-an empty build folder at that commit gave SIGNOFF PASS at `srf_slice` and at
-`srf_top`, every check of our own passed on the same build, and both levels
-then passed their release runs (`signoff run --release`, record compared)
-on that build (`runs/release-1.0.rst`, `doc/release.rst`). To build release
-1.0, check out e768639 and run `make signoff` with an empty build folder.
+**Status: release 1.1 signed off at both levels with the release bars; one
+check of our own misses.** Release 1.1 is commit fd9a1b8. One `make signoff`
+with `SIGNOFF_OPTIONS=--release` in a new clone with an empty build folder
+at that commit gave SIGNOFF PASS at `srf_slice` and at `srf_top`, each with
+its record compared (`runs/release-1.1.rst`, `doc/release.rst`). Every check
+of our own passed on the same build but flat timing's budget check: the
+return data reaches one slice instance 1.6 ps under the slice's minimum
+input delay for it, while flat hold there is met. Two of the release's new
+targets for hold buffers are missed as well (Open items).
 
-The head of main holds release 1.1, which recovers power and area (the
-macros' clock gate in each slice, an early clock branch for the west port
-registers, slice input budgets from flat timing). On the build of commit
-617351a both levels gave SIGNOFF PASS with `--record`: the slice at
-15.35 mW, the block at 133.7 mW against 192.5. Two of its new targets and
-the top's hold target in shift mode are missed, and the release 1.1 runs
-have not been made. The table below is release 1.0's; release 1.1's
-follows it.
+Release 1.0 is commit e768639 (`runs/release-1.0.rst`). To build it, check
+out e768639 and run `make signoff` with an empty build folder; to build
+release 1.1, do the same at fd9a1b8 (about 2 h 10 min on 15 cores).
 
 ## Targets and results
 
-Every figure below comes from one `make signoff` from a clean checkout of
-commit e768639 (`runs/release-1.0.rst`): the sign-off command at both
-levels, and the project's own checks on the same build.
+Every figure below comes from one `make signoff SIGNOFF_OPTIONS=--release`
+from a clean checkout of commit fd9a1b8 (`runs/release-1.1.rst`): the
+sign-off command at both levels, and the project's own checks on the same
+build. Release 1.0's figures are in `doc/release.rst`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -43,116 +40,91 @@ levels, and the project's own checks on the same build.
 | DRS lines per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | M2S requests per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | Fill and hit per slice | one each every 4 cycles | 4.000 cycles | bench, `workload` run |
-| Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +67.7 ps, hold +11.0 ps | slice sign-off |
-| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +87.5 ps, hold +5.1 ps | top sign-off |
-| Flat timing, top with slices | no negative slack | setup +77.5 ps at SS, hold +4.3 ps at FF, in both modes | `make flat-timing` |
-| Port registers from the mean clock arrival | at most 62.5 ps | slice 15.1 ps, top 16.6 ps | sign-off `clocks` |
+| Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +57.7 ps, hold +8.4 ps | slice sign-off |
+| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +85.9 ps, hold +5.4 ps in both modes | top sign-off |
+| Top hold margin (1.1) | at least +5 ps at FF | +5.4 ps | top sign-off `slack` |
+| Flat timing, top with slices | no negative slack | setup +66.6 ps at SS, hold +4.1 ps at FF, in both modes | `make flat-timing` |
+| Slice minimum input delays at every instance (1.1) | each group's minimum | all groups met but `ret_data` at `u_slice_4`: 4.4 ps against 6 ps (missed) | `make flat-timing` |
+| Port registers from the mean clock arrival | at most 62.5 ps | slice 8.6 ps, top 56.2 ps | sign-off `clocks` |
 | Partition utilization | 52% | 52.04% at the floorplan, 56.35% routed | `make target-check` |
 | Channels between partitions | at most 12 um | 10.0 um, all six | `make target-check` |
-| SLVT share | at most 28% of cells | 0.82% of the chip (slice 0.61%, top 1.62%) | `make target-check` |
-| Static IR drop, slice | at most 1.0% | 0.48% | slice sign-off |
-| Static IR drop, top | at most 1.5% | 1.30% | top sign-off |
-| Power | none set | slice 22.7 mW, top 192.5 mW with its slices, at SS on the workload | sign-off `power` |
+| SLVT share | at most 28% of cells | 1.44% of the chip (slice 1.22%, top 2.34%) | `make target-check` |
+| Static IR drop, slice | at most 1.0% | 0.37% | slice sign-off |
+| Static IR drop, top | at most 1.5% | 0.89% | top sign-off |
+| Slice power (1.1) | at most 17 mW at SS on the workload | 15.38 mW (22.7 in 1.0) | slice sign-off `power` |
+| Block power (1.1) | at most 150 mW at SS on the workload | 134.0 mW with the slices (192.5 in 1.0) | top sign-off `power` |
+| Slice placed cells (1.1) | at most 25,938 | 25,533 | slice sign-off |
+| Hold buffers at the west ports and the early edge (1.1) | at most 300 | 1,158 (missed; 2,706 in 1.0) | `make hold-check` |
+| Hold buffers on a slice's input paths (1.1) | at most 100 | 1,681 (missed) | `make slice-hold-check` |
 | DRC and LVS | clean | no violation at either level; LVS by tracing, ASAP7 has no LVS deck | sign-off `drc`, `lvs` |
 | Scan | chains of at most 400 flops | 20 chains of at most 302 flops a slice, 194 chains of at most 376 flops in all, every one shifts | `make scan-check` |
 | Withdrawn 64x256 shape | none in any netlist | none in 6 netlists, the hand-off copies included | `make target-check` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 30 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%; top 100% and 100% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF PASS | `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels, then the release bars | slice SIGNOFF PASS; top SIGNOFF PASS; both with `--release`, record compared | `make signoff SIGNOFF_OPTIONS=--release` |
 
-At synthesis a slice has 20,427 cells (6,022 flops and four macros) and the
-top's own logic 32,635. Routed, a slice has 25,938 cells and the top
-52,511, taps and fill aside, 260,015 in all (`doc/spec.rst`, first
+At synthesis a slice has 20,446 cells (6,022 flops and four macros) and the
+top's own logic 31,989. Routed, a slice has 25,533 placed cells and the top
+49,579, taps and fill aside, 253,843 in all (`doc/spec.rst`, first
 estimates).
-
-## Release 1.1
 
 Release 1.1 recovers power and area without a change of function, ports,
 outline or locked limits: a clock gate ahead of each slice's four macros
 (`runs/slice-7-macro-gate.rst`), an early branch of the top's tree for the
 west port registers (`runs/top-11-early-clock.rst`), minimum input delays of
-the slice taken from flat timing and scan chains ordered by clock leaf
-(`runs/slice-8-input-budgets.rst`), and a last hold repair of the top on
-sign-off's own constraints (`runs/top-13-slice-budgets.rst`). The figures
-are from the sign-off runs with `--record` of both levels on the build of
-commit 617351a, and from our own checks on that build. The release runs
-(`make signoff` from a clean checkout, then `--release` at both levels) have
-not been made.
-
-| Figure | 1.0 | 1.1 target | 1.1 | Where |
-|---|---|---|---|---|
-| Slice power at SS on the workload | 22.7 mW | at most 17 mW | 15.35 mW | slice sign-off |
-| Block power at SS on the workload | 192.5 mW | at most 150 mW | 133.7 mW | top sign-off `power` |
-| Hold buffers at the west ports and the early edge | 2,706 | at most 300 | 1,121 (missed) | `make hold-check` |
-| Hold buffers a slice on input paths | most of 2,389 | at most 100 | 1,541 (missed) | `make slice-hold-check` |
-| Slice placed cells | 25,938 | at most 25,938 | 25,454 | slice sign-off |
-| Top hold at FF | +5.1 ps | at least +5 ps | +5.1 ps in func, +3.6 ps in shift (missed) | top sign-off `slack` |
-| Top setup at SS | +87.5 ps | not negative | +93.0 ps | top sign-off `slack` |
-| Port registers from the mean clock arrival | 15.1 / 16.6 ps | at most 62.5 ps at every corner | slice 9.0 ps, top 57.4 ps | sign-off `clocks` |
-| Slice setup, hold | +67.7, +11.0 ps | not negative | +52.6, +7.3 ps | slice sign-off |
-| Flat timing, setup at SS, hold at FF | +77.5, +4.3 ps | not negative | +75.7, +5.0 ps in both modes | `make flat-timing` |
-| Static IR drop, slice / top | 0.48% / 1.30% | 1.0% / 1.5% | 0.37% / 0.89% | sign-off `ir` |
-| Sign-off | SIGNOFF PASS, release runs | SIGNOFF PASS at both levels from one clean `make signoff`, then `--release` at both | slice SIGNOFF PASS; top SIGNOFF PASS; release runs not made | `signoff run --record` |
+the slice by group, set in both constraint files and checked at every
+instance by flat timing (`runs/slice-8-input-budgets.rst`,
+`runs/top-17-budget-contract.rst`), scan chains ordered by clock leaf, and a
+last hold repair of the top on sign-off's own constraints, asking for 5 ps
+(`runs/top-13-slice-budgets.rst`).
 
 Two of the new targets are missed, and both come from the early branch. At
 FF the branch lies only 25 to 37 ps ahead of the mean while it is held
 inside the 62.5 ps bound at SS, and most `bret_data` bits need 31 to 33 ps,
 so the west ports keep about one hold buffer a bit. The same branch launches
-the return data into the slices of the west half, 11.1 ps after their mean
-at FF, so the slice's minimum input delay for `ret_data` is 6 ps and each
-slice pads its 512 return bits itself (1,389 of its 1,541 buffers on input
-paths). Two more approaches at the west ports leave one buffer a bit, 536 in
-all, but bring the return data into the slices under that minimum, so they
-are kept as a patch of the flow (`runs/top-16-west-ports.rst`) until the
-two budgets are set together.
+the return data into the slices of the west half, so the slice's minimum
+input delay for `ret_data` is 6 ps and each slice pads its 512 return bits
+itself (1,445 of its 1,681 buffers on input paths). Two more approaches at
+the west ports leave one buffer a bit, 536 in all, but bring the return data
+into the slices under that minimum, so they are kept as a patch of the flow
+(`runs/top-16-west-ports.rst`) until the two budgets are set together.
 
 ## Open items
 
 `signoff/pending` lists the three release 1.1 figures that our own checks
 miss. These items stand open, each with its figure and cause:
 
-- **Release runs of 1.1.** Both levels have sign-off runs with `--record`
-  on the 1.1 layouts, but `make signoff` from a clean checkout and
-  `signoff run --release` at both levels have not been made. A top sign-off
-  run takes about 2.3 hours at `-j 12`.
-- **Top hold in shift mode** (target at least +5 ps): +3.6 ps at FF at
-  sign-off on top-13, whose last hold repair asked for 1 ps on sign-off's own
-  constraints (`runs/top-13-slice-budgets.rst`). Functional mode has
-  +5.1 ps.
-- **Hold buffers at the west ports** (target 300): 1,121 on run top-13,
+- **Slice budgets as a requirement on the top** (R11-6). Flat timing fails
+  where an instance's earliest arrival at a group of slice inputs is below
+  the group's minimum (`scripts/check_budgets.py`, fault case in CI). On the
+  release 1.1 build every group meets its minimum but the return data at
+  `u_slice_4`: 4.4 ps against 6 ps, so `make flat-timing` fails there; flat
+  hold itself is met (+4.1 ps). The top's last hold repair pads to the
+  slice's view, which does not carry the minimum. Two ways of giving the
+  repair the minimum in the view's frame were tried and not kept
+  (`runs/release-1.1.rst`).
+- **Hold buffers at the west ports** (target 300): 1,158 in release 1.1,
   against 2,706 in 1.0. The early branch gains only 25 to 37 ps at FF while
   it is held inside the 62.5 ps bound at SS (R11-1 in
   `doc/design_review.rst`). The best approach so far, 536, is kept as a patch
   (`runs/top-16-west-ports.rst`).
-- **Hold buffers on the slice's input paths** (target 100): 1,681 a slice on
-  run top-17 (1,541 on slice-8), 1,445 of them on `ret_data`, which the early
-  branch launches into the west slices. A minimum set from the slice's side
-  (45 ps) left 9 and the block 10,066 cells smaller, but the top then
-  delivered the return data at 8.2 ps, far under it, so it is not kept
+- **Hold buffers on the slice's input paths** (target 100): 1,681 a slice in
+  release 1.1, 1,445 of them on `ret_data`, which the early branch launches
+  into the west slices. A minimum set from the slice's side (45 ps) left 9
+  and the block 10,066 cells smaller, but the top then delivered the return
+  data at 8.2 ps, far under it, so it is not kept
   (`runs/slice-9-return-budget.rst`, R11-5).
-- **Slice budgets as a requirement on the top** (R11-6). Flat timing now
-  fails where an instance's earliest arrival at a group of slice inputs is
-  below the group's minimum (`scripts/check_budgets.py`, fault case in CI).
-  `cfg_*` takes −38.1 ps, derived from the slice's side, and meets it. On
-  top-17 the return data reaches slice 4 at 4.4 ps against 6 ps, so
-  `make flat-timing` fails there; flat hold itself is met
-  (`runs/top-17-budget-contract.rst`).
-- **Top hold at +4.1 ps on top-17** (target +5). The last hold repair now
-  asks for 5 ps in both modes; it resized one cell and the result still
-  reads +4.1 ps. The top has not been signed off on this layout.
-- **The constraints of 617351a lacked the slice budgets** that slice-8's
-  record describes: they set a minimum of 0 on every input. The budgets now
-  stand in both constraint files and in the slice's sign-off configuration.
+- **Block size.** The block has 253,843 placed cells, 61 more than the
+  layouts of 617351a, against the plan's 216,000, because the top has twice
+  its estimated cells (`doc/spec.rst`).
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
   between columns 2 and 3 and at the east end, and detailed routing ends
   with no marker.
-- **Block size.** The block has about 254,000 placed cells against the plan's
-  216,000, because the top has twice its estimated cells (`doc/spec.rst`).
 - **Estimates.** `fakeram7_128x64` has a typical timing view only, read at
   every corner, and an empty GDS, which sign-off takes as a black box. The
   slice's timing at the macro pins, the macros' power (13.5 of the slice's
-  15.35 mW) and DRC and LVS inside the macro outlines rest on that.
+  15.38 mW) and DRC and LVS inside the macro outlines rest on that.
 - **Equivalence proof in CI.** From release 1.1 the slice's proof runs
   with the checker's control rule off, because with the macros' clock behind
   a clock gate that rule's one point stayed undecided within the budget. The
@@ -162,8 +134,8 @@ miss. These items stand open, each with its figure and cause:
 - **DRC sample.** The sign-off command runs the kit's deck on a sample of
   windows. With a second draw (`--seed 2`) on release 1.0's build, 60 of the
   slice's 117 windows and about 438 of the top's 1,568 have been checked,
-  with no violation in either draw (`runs/release-1.0.rst`). The 1.1 runs
-  used the default draw (36 and 314 windows).
+  with no violation in either draw (`runs/release-1.0.rst`). The release 1.1
+  run used the default draw (36 and 314 windows).
 
 ## RTL freeze
 
@@ -187,7 +159,7 @@ sign-off command. Rumur (Debian package `rumur`) runs the protocol models.
 |---|---|
 | `bash .ci/run` | the test command: sign-off lock, design, bench, coverage and mutants at the top, and lock, design and bench at the slice; the slice flow through global placement with its checks and equivalence proof; the slice's views; the reset and line map checks; top synthesis; and the early sign-off of both levels |
 | `make` | both levels to GDS: synthesis, layout with its checks, the top's repair round on sign-off's extraction, views and pictures |
-| `make signoff` | `make`, then the sign-off command on the slice and the top (with `--record`), the hand-off views and every own check below |
+| `make signoff` | `make`, then the sign-off command on the slice and the top (with `--record`; `SIGNOFF_OPTIONS=--release` for the release bars), the hand-off views and every own check below |
 | `make handoff handoff-check` | the views for the chip in `build/handoff/`, read back against the routed levels (`doc/integration.rst`) |
 | `make own-checks flat-timing` | scan shift through every chain, the target and hit-latency checks, and flat timing, on the routed levels |
 | `make xcheck line-map tests` | the four-state reset check, the line map check, the floorplan check and the withdrawn-shape stop |
