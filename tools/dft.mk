@@ -28,7 +28,7 @@ scan_trace = { trace_status=0; tclsh scripts/scan_chains.tcl -netlist $(2) -chai
       tail -n 2 $(1)/trace.log; [ $$trace_status -eq 0 ]; }
 
 SLICE_SCAN_RECORD := -runs build/srf_slice -stages 6_3_finish -reference "scan_report.txt 5_1_cts.log"
-TOP_SCAN_RECORD := -runs build/srf_top -stages "6_2_hold 6_1_eco 5_3_fill" -reference "3_4_placed.log 4_1_cts.log" \
+TOP_SCAN_RECORD := -runs build/srf_top -stages "6_3_budget 6_2_hold 6_1_eco 5_3_fill" -reference "3_4_placed.log 4_1_cts.log" \
     -block srf_slice=$(SCAN_DIR)/srf_slice/chains.txt -block_width $(SLICE_SCAN_CHAINS)
 
 .PHONY: scan-check scan-check-slice scan-check-top scan-check-fault
