@@ -347,6 +347,9 @@ requirement on the top: flat timing writes each instance's earliest arrival
 by group (``slice_inputs_by_instance.tsv``), and ``scripts/check_budgets.py``
 fails where one is below its group's minimum. ``make budget-check-fault``
 holds ``cfg_*`` under its minimum at ``u_slice_4`` and must fail; CI runs it.
+The top meets the minimums by a last ECO in flat timing's own frame, which
+buffers each slice input pin that arrives under its minimum plus 2 ps
+(``6_3_budget``, :doc:`flow_top`, budget ECO).
 
 Each group takes the earliest arrival that flat timing found at FF over the
 eight instances on the top of run ``top-12``, less 5 ps, but ``cfg_*``,

@@ -236,7 +236,15 @@ Stages
      - ``5_2_route``, ``5_3_fill`` with its netlist and SPEF
    * - ``top-eco``
      - ``eco.tcl``
-     - ``6_1_eco``, a repair round on extracted wires
+     - ``6_1_eco``, a repair round on sign-off's extraction
+   * - ``top-hold``
+     - ``hold_eco.tcl``
+     - ``6_2_hold``, the last hold repair on sign-off's constraints and
+       SPEF of ``6_1_eco``
+   * - ``top-budget``
+     - ``budget_eco.tcl``, ``flow/flat_timing.tcl``
+     - ``6_3_budget``, a buffer ahead of each slice input pin that flat
+       timing finds under its group's minimum input delay
    * - ``top-final``
      - ``gds.py``
      - ``build/srf_top/final/srf_top.def``, ``.v`` and ``.gds``
@@ -244,8 +252,7 @@ Stages
      - ``picture.tcl``
      - ``doc/figures/srf_top_placed.png``, ``srf_top_routed.png``
 
-``top-final`` takes ``5_3_fill`` unless ``TOP_LAST=6_1_eco`` names the repair
-round. Every stage writes its reports beside its database: slack in each mode
+``top-final`` takes ``6_3_budget`` unless ``TOP_LAST`` names another stage. Every stage writes its reports beside its database: slack in each mode
 and corner, the limits that fail, and the worst 20 setup and hold paths
 (``STAGE_setup.rpt``, ``STAGE_hold.rpt``).
 
@@ -598,6 +605,31 @@ tracks, and the router rates its tightest place, at (468.5, 128.8) µm, at
 2,784 nets cross x = 412.7 µm and 2,828 cross x = 481.5 µm. Detailed routing
 laid 1,624,261 µm of wire and 711,377 vias, ended with no marker after five
 passes, and took 29 s on six threads.
+
+Budget ECO
+----------
+
+Each group of slice inputs has a minimum input delay in the slice's
+constraints, counted from the mean clock arrival at the slice's own
+registers (:doc:`flow`, minimum input delays). The top must deliver no bit
+earlier, and flat timing checks that on every instance. The top's repairs
+cannot see it: they time the slice by its view, whose hold checks hold only
+what the slice needs after its own padding. A data check or a minimum delay
+on the view's pins counts from the top's late clock arrival at the slice pin
+and the view's hold time, a frame that differs from flat timing's by more
+than the misses themselves (``runs/release-1.1.rst``).
+
+So the last stage, ``6_3_budget`` (``budget_eco.tcl``), works in flat
+timing's own frame. Flat timing of ``6_2_hold`` at FF in both modes, with the
+slice's own extraction, lists every slice input pin's earliest arrival
+(``slice_inputs_by_pin.tsv``). Each pin under its group's minimum plus
+``TOP_BUDGET_MARGIN`` (2 ps) gets one ``BUFx2`` right ahead of it, on its
+own branch of the net. The changed nets are routed again, and flat timing of
+the result, with sign-off's extraction of the slice, checks every minimum
+once more. The margin covers the difference between the two extractions of
+the slice and the arrivals that rerouting moves. On run top-18 it took 18
+buffers, all on ``u_slice_4/ret_data``, and moved the earliest return data
+there from 4.4 ps to 8.3 ps against 6 ps (``runs/top-18-budget-eco.rst``).
 
 Open items
 ----------

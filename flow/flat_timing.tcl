@@ -169,6 +169,8 @@ if {![regexp {\nset min_input_groups \{(.*?)\n\}} $slice_sdc_text -> input_group
 }
 set earliest {}
 set by_instance [open $out/slice_inputs_by_instance.tsv w]
+# Every input pin's earliest arrival as well, for the top's budget ECO (flow/srf_top/budget_eco.tcl)
+set by_pin [open $out/slice_inputs_by_pin.tsv w]
 foreach slice $slices {
     set own {}
     dict for {pin latency} $latencies {
@@ -186,6 +188,7 @@ foreach slice $slices {
                 set arrival [get_property $port arrival_min]
                 if {$arrival eq "" || $arrival eq "INF" || $arrival > 1e6} continue
                 set offset [expr {$arrival - $mean}]
+                puts $by_pin [join [list $mode $corner $slice $group [format %.2f $offset] [get_full_name $port]] \t]
                 if {![llength $first] || $offset < [lindex $first 0]} {
                     set first [list $offset [get_full_name $port]]
                 }
@@ -203,6 +206,7 @@ foreach slice $slices {
     }
 }
 close $by_instance
+close $by_pin
 set arrivals [open $out/slice_inputs.tsv w]
 dict for {group patterns} $input_groups {
     if {![dict exists $earliest $group]} {

@@ -139,10 +139,34 @@ $(TOP_HOLD_VIEW_FILES) &: $(TOP_HOLD_INPUT)/srf_top.def
 
 $(eval $(call top_stage,6_2_hold,$(TOP)/6_1_eco.odb $(TOP_HOLD_VIEW_FILES) $(TOP_SLICE_STAMP) tools/top_layout.tcl $(FF_LIBS),$(TOP_FLOW)/hold_eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/6_1_eco.odb TOP_LIBS_FF="$(abspath $(FF_LIBS))" TOP_SLICE_LIB_FF=$(abspath $(TOP_SLICE_LIB_FF)) TOP_HOLD_VIEW=$(CURDIR)/$(TOP_HOLD_SIGNOFF) TOP_LAST_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN)))
 
-# Final views for sign-off: DEF, netlist and GDS, from the last hold repair on the routed top, or from
-# another stage named by TOP_LAST
+# Budget ECO: each slice input pin that arrives under its group's minimum input delay gets a buffer
+# Flat timing of the last hold repair, at FF in both modes, lists every slice input pin's earliest arrival
+# against the mean clock arrival at its slice's registers. It reads the slice's own extraction of its
+# views, since the slice's sign-off run comes after the layouts. TOP_BUDGET_MARGIN (ps) covers the
+# difference between that extraction and sign-off's, and the arrivals that rerouting moves; flat timing
+# of the result checks every minimum again.
+TOP_BUDGET_FLAT := build/flat/$(TOP_RUN)_6_2_hold
+TOP_BUDGET_SLICE_SPEF := $(TOP)/budget_slice_spef
+TOP_BUDGET_TABLES := $(foreach mode,func shift,$(TOP_BUDGET_FLAT)/$(mode)_FF/slice_inputs_by_pin.tsv)
+TOP_BUDGET_MARGIN ?= 2
+TOP_BUDGET_CELL ?= BUFx2_ASAP7_75t_R
+
+$(TOP_BUDGET_SLICE_SPEF)/FF.spef: $(TOP_SLICE_LIB_FF)
+	mkdir -p $(@D)
+	cp $(SLICE)/views_FF.spef $@
+
+$(TOP_BUDGET_TABLES) &: $(TOP)/6_2_hold.odb $(TOP_BUDGET_SLICE_SPEF)/FF.spef flow/flat_timing.tcl $(srf_slice_SDC) \
+    constraints/srf_slice_shift.sdc
+	$(MAKE) $(TOP_BUDGET_FLAT)/func_FF/status $(TOP_BUDGET_FLAT)/shift_FF/status FLAT_TOP_STAGE=6_2_hold \
+	    FLAT_OUT=$(TOP_BUDGET_FLAT) FLAT_SLICE_PARASITICS=$(TOP_BUDGET_SLICE_SPEF)
+	for table in $(TOP_BUDGET_TABLES); do test -s $$table || { echo "flat timing left no $$table"; exit 1; }; done
+
+$(eval $(call top_stage,6_3_budget,$(TOP)/6_2_hold.odb $(TOP_BUDGET_TABLES) $(TOP_SCENE_COMMON),$(TOP_FLOW)/budget_eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/6_2_hold.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) TOP_BUDGET_CELL=$(TOP_BUDGET_CELL) TOP_BUDGET_SLICE_SDC=$(CURDIR)/$(srf_slice_SDC) TOP_BUDGET_TABLES="$(abspath $(TOP_BUDGET_TABLES))"))
+
+# Final views for sign-off: DEF, netlist and GDS, from the budget ECO on the routed top, or from another
+# stage named by TOP_LAST
 # The GDS holds the slices as they stand in the slice's GDS, and as empty cells until that exists.
-TOP_LAST ?= 6_2_hold
+TOP_LAST ?= 6_3_budget
 
 $(TOP_FINAL)/srf_top.def $(TOP_FINAL)/srf_top.v &: $(TOP)/$(TOP_LAST).odb
 	mkdir -p $(TOP_FINAL)
@@ -174,7 +198,8 @@ endef
 $(eval $(call top_picture,doc/figures/srf_top_placed.png,$(TOP)/3_4_placed.def,Placement Density))
 $(eval $(call top_picture,doc/figures/srf_top_routed.png,$(TOP)/$(TOP_LAST).def,))
 
-.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-groute top-route top-eco top-hold top-final top-picture
+.PHONY: top-synth top-floorplan top-place top-route-check top-cts top-groute top-route top-eco top-hold top-budget \
+    top-final top-picture
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP)/2_3_pdn.odb
 top-place: $(TOP)/3_4_placed.odb
@@ -184,5 +209,6 @@ top-groute: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_3_fill.odb
 top-eco: $(TOP)/6_1_eco.odb
 top-hold: $(TOP)/6_2_hold.odb
+top-budget: $(TOP)/6_3_budget.odb
 top-final: $(TOP_FINAL)/srf_top.def $(TOP_FINAL)/srf_top.gds
 top-picture: doc/figures/srf_top_placed.png doc/figures/srf_top_routed.png
