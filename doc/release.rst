@@ -307,4 +307,6 @@ Open items of 1.1
   off since the macros' clock gate was added (``tools/README.rst``).
   Sign-off's own ``equiv`` check passes on the final slice.
 * The DRC deck reads a sample of windows: 36 of the slice's 117 and 314 of
-  the top's 1,568 in the release run's draw.
+  the top's 1,568 in the release run's draw, and as many in a second draw
+  (``--seed 2``) on the same build, both with no violation. The windows that
+  the two draws share were not counted.

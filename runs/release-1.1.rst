@@ -255,11 +255,37 @@ Holding the groups at their minimums therefore needs flat timing's own
 frame in the repair: the slices' netlists and SPEF in the repair session,
 or an ECO on the pins that flat timing lists.
 
+Second DRC draw
+---------------
+
+A second draw of the DRC deck's windows (``--only drc --seed 2``) ran on
+the same build at both levels, after the release run, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Level
+     - Seed 2
+     - Result
+   * - ``srf_slice``
+     - 36 of 117 windows
+     - PASS, no violation, 16,866 markers in the 10 rules that stock blocks
+       break too (7 min at ``-j 3``)
+   * - ``srf_top``
+     - 314 of 1,568 windows
+     - PASS, no violation, 268,197 markers in the 15 rules that stock
+       blocks break too (44 min at ``-j 4``)
+
+How many of these windows the first draw had read as well was not counted,
+so the number of distinct windows checked on this build is not known: at
+least 36 of the slice's and 314 of the top's, at most 72 and 628.
+
 Not run or not judged
 ---------------------
 
-* The DRC deck reads a sample of each layout's windows (36 of the slice's
-  117, 314 of the top's 1,568 in this draw).
+* The DRC deck reads a sample of each layout's windows: 36 of the slice's
+  117 and 314 of the top's 1,568 in each of the two draws.
 * The memory macro is a black box in DRC and LVS, and its timing is a
   typical view at every corner.
 * The budget contract fails at ``u_slice_4`` (above).

@@ -134,8 +134,9 @@ miss. These items stand open, each with its figure and cause:
 - **DRC sample.** The sign-off command runs the kit's deck on a sample of
   windows. With a second draw (`--seed 2`) on release 1.0's build, 60 of the
   slice's 117 windows and about 438 of the top's 1,568 have been checked,
-  with no violation in either draw (`runs/release-1.0.rst`). The release 1.1
-  run used the default draw (36 and 314 windows).
+  with no violation in either draw (`runs/release-1.0.rst`). On release
+  1.1's build both draws (36 and 314 windows each) found no violation; the
+  windows that they share were not counted (`runs/release-1.1.rst`).
 
 ## RTL freeze
 
