@@ -293,7 +293,12 @@ final netlists), the protocol models, and the top's run top-8.
        CI. ``cfg_*`` takes −38.1 ps, the figure at which the slice pads
        none of its bits. The slice's sign-off configuration bars each
        group's minimum at its figure.
+       The top's last stage, a budget ECO in flat timing's frame, buffers
+       each slice input pin that arrives under its minimum plus 2 ps: 18
+       pins of ``u_slice_4/ret_data`` on top-18, whose earliest return data
+       there went from 4.4 ps to 8.3 ps.
      - ``make flat-timing``, ``make budget-check-fault`` (CI), slice
-       sign-off ``sdc`` (top-17)
-     - open, ``ret_data`` at 4.4 ps against 6 ps on top-17 and release 1.1
+       sign-off ``sdc`` (top-17), budget ECO (top-18)
+     - fixed on main after release 1.1 (top-18); release 1.1 has
+       ``ret_data`` at 4.4 ps against 6 ps
 

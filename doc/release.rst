@@ -163,7 +163,7 @@ The design is signed off: the run gave SIGNOFF PASS at ``srf_slice`` and at
 check of our own passed on the same build but one: flat timing's budget
 check, where the return data reaches one slice instance 1.6 ps under its
 minimum input delay. So ``make signoff`` failed, and that miss is listed
-below and on ``signoff/pending``.
+below.
 
 Sign-off
 --------
@@ -287,7 +287,9 @@ Open items of 1.1
   minimum with a 12 ps margin. The top's last hold repair pads to the
   slice's view, which does not carry the minimum, and two ways of giving
   it the minimum in the view's frame were tried and not kept
-  (``runs/release-1.1.rst``). Listed as ``budget-contract:srf_top``.
+  (``runs/release-1.1.rst``). On main after 1.1 a budget ECO of the top, in
+  flat timing's own frame, meets it with 18 buffers
+  (``runs/top-18-budget-eco.rst``); it is in no release yet.
 * **Hold buffers at the west ports** (target 300): 1,158. The early branch
   gains only 25 to 37 ps at FF while it is held inside the 62.5 ps bound at
   SS (R11-1 in :doc:`design_review`). The best of three approaches, 536, is

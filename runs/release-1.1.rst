@@ -101,8 +101,9 @@ runs but whose budget check failed, and ``make signoff`` failed (exit
 status 2). The budget check fails on one instance, where the return data reaches
 ``u_slice_4`` 1.6 ps under the slice's minimum input delay for it. Flat hold
 there is met: the slice pads its return data to that minimum with a 12 ps
-margin (``runs/top-17-budget-contract.rst``). The miss stands on
-``signoff/pending`` as ``budget-contract:srf_top``.
+margin (``runs/top-17-budget-contract.rst``). The miss stood on
+``signoff/pending`` as ``budget-contract:srf_top`` until the budget ECO of
+run top-18 met it on main (``runs/top-18-budget-eco.rst``).
 
 Flat timing::
 
@@ -253,7 +254,8 @@ delays were tried in a layout session on this build's repaired top
 
 Holding the groups at their minimums therefore needs flat timing's own
 frame in the repair: the slices' netlists and SPEF in the repair session,
-or an ECO on the pins that flat timing lists.
+or an ECO on the pins that flat timing lists, which run top-18 adds as the
+top's last stage (``runs/top-18-budget-eco.rst``).
 
 Second DRC draw
 ---------------

@@ -244,3 +244,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - not read
      - 0
      - 93,901
+   * - :doc:`top-18-budget-eco`
+     - budget ECO; sign-off, both levels
+     - +85.9
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - 93,903

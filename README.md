@@ -9,9 +9,10 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 <img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of the release 1.1 run at commit fd9a1b8
-(`runs/release-1.1.rst`), with signal routing on M1 to M7 over the eight
-slice abstracts. Release 1.0's routed top looks the same at this scale.
+The picture is the routed top of run top-18 at commit dfd9952
+(`runs/top-18-budget-eco.rst`): the release 1.1 layout with the budget ECO's
+18 buffers, signal routing on M1 to M7 over the eight slice abstracts.
+Release 1.0's routed top looks the same at this scale.
 
 **Status: release 1.1 signed off at both levels with the release bars; one
 check of our own misses.** Release 1.1 is commit fd9a1b8. One `make signoff`
@@ -22,6 +23,15 @@ of our own passed on the same build but flat timing's budget check: the
 return data reaches one slice instance 1.6 ps under the slice's minimum
 input delay for it, while flat hold there is met. Two of the release's new
 targets for hold buffers are missed as well (Open items).
+
+The head of main adds one stage to the top after release 1.1, a budget ECO
+in flat timing's own frame (run top-18, `runs/top-18-budget-eco.rst`): 18
+buffers ahead of the return data pins of `u_slice_4` that arrived under the
+slice's minimum, so flat timing's budget check passes (8.3 ps against 6 ps).
+One `make signoff` with `--record` in a new clone of dfd9952 with an empty
+build folder gave SIGNOFF PASS at both levels, and every check of our own
+passed on the same build, the budget check included. The release runs of the
+head have not been made.
 
 Release 1.0 is commit e768639 (`runs/release-1.0.rst`). To build it, check
 out e768639 and run `make signoff` with an empty build folder; to build
@@ -91,18 +101,16 @@ into the slices under that minimum, so they are kept as a patch of the flow
 
 ## Open items
 
-`signoff/pending` lists the three release 1.1 figures that our own checks
-miss. These items stand open, each with its figure and cause:
+`signoff/pending` lists the two release 1.1 targets for hold buffers that
+our own checks miss. These items stand open, each with its figure and cause:
 
-- **Slice budgets as a requirement on the top** (R11-6). Flat timing fails
-  where an instance's earliest arrival at a group of slice inputs is below
-  the group's minimum (`scripts/check_budgets.py`, fault case in CI). On the
-  release 1.1 build every group meets its minimum but the return data at
-  `u_slice_4`: 4.4 ps against 6 ps, so `make flat-timing` fails there; flat
-  hold itself is met (+4.1 ps). The top's last hold repair pads to the
-  slice's view, which does not carry the minimum. Two ways of giving the
-  repair the minimum in the view's frame were tried and not kept
-  (`runs/release-1.1.rst`).
+- **Slice budgets as a requirement on the top** (R11-6), in release 1.1.
+  Flat timing fails where an instance's earliest arrival at a group of slice
+  inputs is below the group's minimum (`scripts/check_budgets.py`, fault
+  case in CI). On the release 1.1 build the return data reaches `u_slice_4`
+  at 4.4 ps against 6 ps, because the top's repairs pad to the slice's view,
+  which does not carry the minimum. The head's budget ECO meets it (top-18),
+  but no release run of the head has been made.
 - **Hold buffers at the west ports** (target 300): 1,158 in release 1.1,
   against 2,706 in 1.0. The early branch gains only 25 to 37 ps at FF while
   it is held inside the 62.5 ps bound at SS (R11-1 in
@@ -166,6 +174,7 @@ sign-off command. Rumur (Debian package `rumur`) runs the protocol models.
 | `make xcheck line-map tests` | the four-state reset check, the line map check, the floorplan check and the withdrawn-shape stop |
 | `make slice-hold-check` | the routed slice's hold buffers by group (input paths, scan, elsewhere), failing above `SLICE_HOLD_LIMIT` (100) on input paths |
 | `make top-hold` | the top's last hold repair, on the constraints and SPEF of sign-off's slack check of the repaired top |
+| `make top-budget` | the top's budget ECO: flat timing of the last hold repair, then a buffer ahead of each slice input pin under its group's minimum input delay plus `TOP_BUDGET_MARGIN` (2 ps) |
 | `make hold-check TOP_RUN=NAME` | the routed top's hold buffers by group (west ports, early group's edge, scan, elsewhere), failing above `HOLD_LIMIT` (300) at the west ports and the early edge together |
 | `make own-checks-fault xcheck-fault line-map-fault handoff-check-fault hold-check-fault` | each own check on its bad input from `tests/cases/`, which it must fail |
 | `make ci-flow` | the slice through global placement, its checks and the equivalence proof |
