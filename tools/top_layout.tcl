@@ -36,3 +36,9 @@ proc repair_missed_hold {margin} {
 proc early_clock_tree {skew nets args} {
     clock_tree_synthesis {*}$args -clk_nets $nets -max_skew $skew -no_tree_balance
 }
+
+# Estimates from the placement and the global routes that follow the extraction rules
+# Without the rules laypnr's estimates go by set_wire_rc and set_layer_rc alone.
+proc estimates_from_rules {rules} {
+    set_extraction_rules_file $rules
+}
