@@ -115,12 +115,14 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 # Slice layout
 SLICE := build/srf_slice/$(RUN)
 SLICE_FLOW := flow/srf_slice
-SLICE_COMMON := $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/settings.tcl $(wildcard flow/lib/*.tcl) $(srf_slice_SDC)
+SLICE_COMMON := $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/settings.tcl $(wildcard flow/lib/*.tcl) $(srf_slice_SDC) \
+    tools/slice_layout.tcl
 SLICE_VIEWS := build/srf_slice/views
 SLICE_THREADS := 4
 
 export SLICE_SDC := $(srf_slice_SDC)
 export SLICE_MACRO_LIBS := $(srf_slice_MACRO_LIBS)
+export SLICE_TOOLS := $(CURDIR)/tools/slice_layout.tcl
 
 # One layout stage: $(call slice_stage,STAGE,PREVIOUS,SCRIPT,ENVIRONMENT)
 # Every stage writes STAGE.odb for the next one, and STAGE.def and STAGE.v for other tools.
@@ -248,6 +250,24 @@ slice-input-hold: $(SLICE_VIEWS)/srf_slice_FF.lib
 	        $(call pnr_session,input_hold_$$mode.log,$(CURDIR)/$(SLICE_FLOW)/input_hold.tcl) > /dev/null) || exit 1; \
 	    echo "$$mode:"; column -t $(SLICE)/input_hold_$$mode.tsv; \
 	done
+
+# One return-data hold path at FF, stage by stage, on the database of HOLD_PATH_STAGE with HOLD_PATH_WIRES
+# (placement, global, or a SPEF file) in a session of HOLD_PATH_CORNERS (FF alone, or the repairs' SS FF
+# with both modes), written to $(SLICE)/hold_path/NAME.log.
+HOLD_PATH_STAGE ?= 6_3_finish
+HOLD_PATH_WIRES ?= $(CURDIR)/$(SLICE)/views_FF.spef
+HOLD_PATH_CORNERS ?= FF
+HOLD_PATH_BIT ?= 438
+HOLD_PATH_NAME ?= $(HOLD_PATH_STAGE)_$(notdir $(basename $(HOLD_PATH_WIRES)))_$(subst $(space),_,$(HOLD_PATH_CORNERS))
+
+.PHONY: slice-hold-path
+slice-hold-path:
+	mkdir -p $(SLICE)/hold_path
+	cd $(SLICE) && env $(SLICE_TREE_ENV) PREVIOUS=$(HOLD_PATH_STAGE) CORNER=FF \
+	    $(if $(word 2,$(HOLD_PATH_CORNERS)),CORNERS="$(HOLD_PATH_CORNERS)" SLICE_SHIFT_SDC=$(SLICE_SHIFT_SDC)) \
+	    HOLD_PATH_WIRES=$(HOLD_PATH_WIRES) HOLD_PATH_BIT=$(HOLD_PATH_BIT) HOLD_PATH_TSV=$(CURDIR)/$(SLICE)/hold_path/$(HOLD_PATH_NAME).tsv \
+	    $(call pnr_session,hold_path/$(HOLD_PATH_NAME).log,$(CURDIR)/$(SLICE_FLOW)/hold_path.tcl) > /dev/null
+	grep '^hold path:' $(SLICE)/hold_path/$(HOLD_PATH_NAME).log
 
 # Macro paths of the routed slice, one corner a session: slack into and out of the macros, the macro
 # gate's enable, and the macros' clock arrival against the registers' mean. MACRO_PATHS_STAGE names

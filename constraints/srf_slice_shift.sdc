@@ -38,7 +38,7 @@ set min_input_groups {
     req {req_*} ret_data {ret_data*} ret {ret_valid ret_entry* ret_miss} bq_ack {bq_ack*} cfg {cfg_*}
     rst_n {rst_n} gat_ready {gat_ready} scan {scan_en scan_in*}
 }
-set min_input_delays {req -15 ret_data 6 ret 5 bq_ack 16 cfg -38.1 rst_n 29 gat_ready 68 scan 12}
+set min_input_delays {req 17.2 ret_data 30.8 ret 10.1 bq_ack 16 cfg -38.1 rst_n 29 gat_ready 68 scan 29.4}
 foreach {group patterns} $min_input_groups {
     set_input_delay {*}$scan_io -min [dict get $min_input_delays $group] [get_ports $patterns]
 }

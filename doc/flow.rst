@@ -351,97 +351,88 @@ The top meets the minimums by a last ECO in flat timing's own frame, which
 buffers each slice input pin that arrives under its minimum plus 2 ps
 (``6_3_budget``, :doc:`flow_top`, budget ECO).
 
-Each group takes the earliest arrival that flat timing found at FF over the
-eight instances on the top of run ``top-12``, less 5 ps, but ``cfg_*``,
-which takes the figure at which the slice pads none of its bits (below).
+Two kinds of group stand. Four groups take their minimum from the slice's
+side: the figure at which the routed slice pads none of their bits, with the
+hold margin. Where the top delivers them earlier, the top pads them after its
+fork, near the slice pins, which costs far less than eight slices padding
+every bit. The other groups take the earliest arrival that flat timing found
+at FF over the eight instances on the top of run ``top-12``, less 5 ps, or,
+for ``cfg_*``, the figure at which the slice pads none of its bits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 14 38
+   :widths: 22 14 14 50
 
    * - Inputs
-     - Top-12, SS
-     - Top-12, FF
      - Minimum
-     - Earliest at
+     - Derived from
+     - Notes
    * - ``req_*``
-     - 10.1 ps
-     - −9.6 ps
-     - −15 ps
-     - ``u_slice_0/req_key[12]``, from the ingress on the early branch
+     - 17.2 ps
+     - the slice
+     - run ``slice-10``, run B: 30 − 18.7 + 5.9
    * - ``ret_data``
-     - 42.4 ps
-     - 11.1 ps
-     - 6 ps
-     - ``u_slice_4/ret_data[495]``, from the return's input or parking
-       register on the early branch
+     - 30.8 ps
+     - the slice
+     - run ``slice-10``, run B: 45 − 20.1 + 5.9; each bit goes to a line
+       register of both lines, clocked behind their gates
    * - ``ret_valid``, ``ret_entry``, ``ret_miss``
-     - 42.4 ps
-     - 10.6 ps
-     - 5 ps
-     - ``u_slice_0/ret_entry[2]``
-   * - ``bq_ack*``
-     - 59.7 ps
-     - 21.6 ps
-     - 16 ps
-     - ``u_slice_6/bq_ack_entry[0]``
-   * - ``cfg_*``
-     - 21.6 ps
-     - 16.4 ps
-     - −38.1 ps
-     - ``u_slice_1/cfg_age_limit[2]``; the slice's figure
-   * - ``rst_n``
-     - 85.0 ps
-     - 34.0 ps
-     - 29 ps
-     - ``u_slice_0/rst_n``
-   * - ``gat_ready``
-     - 142.3 ps
-     - 73.4 ps
-     - 68 ps
-     - ``u_slice_2/gat_ready``
+     - 10.1 ps
+     - the slice
+     - run ``slice-10``, run B: 25 − 20.8 + 5.9
    * - ``scan_en``, ``scan_in``
-     - 37.4 ps
-     - 17.4 ps
-     - 12 ps
-     - ``u_slice_2/scan_in[16]``
+     - 29.4 ps
+     - the slice
+     - run ``slice-10``, run B: 45 − 21.5 + 5.9
+   * - ``bq_ack*``
+     - 16 ps
+     - the top
+     - 21.6 ps at ``u_slice_6/bq_ack_entry[0]`` on top-12, less 5 ps
+   * - ``cfg_*``
+     - −38.1 ps
+     - the slice
+     - 11 − 61.1 + 12 at the tree step of the 1.1 slice (below)
+   * - ``rst_n``
+     - 29 ps
+     - the top
+     - 34.0 ps at ``u_slice_0/rst_n`` on top-12, less 5 ps
+   * - ``gat_ready``
+     - 68 ps
+     - the top
+     - 73.4 ps at ``u_slice_2/gat_ready`` on top-12, less 5 ps
 
 ``make slice-input-hold`` reports each group's worst hold slack at FF on the
 routed slice and the flow's extraction, in both modes, and the figure at
 which the slice would pad none of its bits: the group's minimum, less its
-worst slack, plus the repair margin.
+worst slack, plus the hold margin. The four groups of the slice's side were
+derived on a slice run whose minimums were high enough that it padded none
+of them (run B of ``runs/slice-10-estimate.rst``). On the slice of main the
+same command gives 14.7, 29.6, 9.8 and 27.0 ps for them, each under its
+minimum, so the slice pads next to none of their bits (22 hold buffers on
+all input paths).
 
 Every ``cfg_*`` bit passes the aging compare of all 64 entries before it
-reaches a register. At the tree step, with a minimum of 11 ps, their worst
-hold slack at FF is +61.1 ps, so the slice pads none of them down to
-11 − 61.1 + 12 = −38.1 ps, the hold margin being 12 ps. That is their
-minimum now. The top of ``top-13`` delivered −3.6 ps at ``u_slice_4``, under
-the 11 ps that ``top-12`` had given and above the new figure.
+reaches a register. At the tree step of the release 1.1 slice, with a
+minimum of 11 ps, their worst hold slack at FF was +61.1 ps, so the slice
+padded none of them down to 11 − 61.1 + 12 = −38.1 ps, the hold margin then
+being 12 ps. The figure stays.
 
-The slice's own analysis is a little pessimistic. Its input delay counts
-from the early arrival at the reference register, while flat timing counts
-from the mean. The 5 ps cover a top layout whose paths come out a little
-faster.
+The hold margin is 5.9 ps: the difference measured between the flow's
+extraction and sign-off's, 5.9 ps on top-12 (+5.1 against −0.83 ps at FF)
+and 2.0 ps on the slice of ``slice-9`` (+12.1 against +10.1 ps). Release 1.1
+closed the slice with 12 ps, which also stood in each minimum that the slice
+derives.
 
-The return data is the costly group. Each bit goes to a line register of both
-lines, clocked behind their gates. The slice pads it for the west instances,
-whose return data comes from the top's early branch. A minimum set from the
-slice's side, with the top padding the return data after its fork, was tried
-in run ``slice-9`` and is not kept (``runs/slice-9-return-budget.rst``). With
-45 ps, the lowest figure at which the slice's repair pads next to none of
-the return bits (9), the block has 10,066 fewer placed cells and flat timing
-meets hold. But the top's repair pads only to the slice's timing view, and
-the west instances receive the return data 8.2 ps after their mean at FF,
-far under 45 ps. On the routed slice alone the worst bit needs 21.7 ps from
-the reference register, and the repair, on the global routes' estimate,
-pads bits at every figure tried below 45 ps. Both are more than the block
-needs.
-
-The hold margin stays 12 ps. The difference measured between the flow's
-extraction and sign-off's is 5.9 ps on top-12 (+5.1 against −0.83 ps at FF)
-and 2.0 ps on the slice of ``slice-9`` (+12.1 against +10.1 ps), and a margin of
-5.9 ps was used in that run. It is not kept with these minimums, because the
-release 1.1 slice was closed with 12 ps.
+Until run ``slice-10`` the slice's repairs padded the return data at every
+minimum below 45 ps, although the routed slice needed about 25 ps. Two faults
+of the flow caused it (``runs/slice-10-estimate.rst``). The layout tool's
+estimates went by the platform's layer figures, since the flow never gave
+them the extraction rules; after global routing they put the clock tree
+16.8 ps later at FF than the extraction, and the line registers behind their
+gates later still. And the slice's hold repair also padded ends that met the
+margin narrowly: 31 failing ends took 393 buffers. Both are fixed. At
+today's minimum of 6 ps the fixes alone would leave 1,215 buffers on input
+paths, since the return data does need about 25 ps.
 
 Placement
 ---------
@@ -509,8 +500,14 @@ Left alone, the tree builder gives the four macros and their clock gate
 well apart from the registers that feed and read them. We take the gate's
 clock pin and the macros' clock pins off their nets before the tree is
 built. Once it stands, the gate is placed between the macros' clock pins and
-fed from the net three levels above the nearest leaf buffer whose branch has
-no other clock gate, here the root buffer's net. Each column of macros gets
+fed from a net above the nearest leaf buffer whose branch has no other clock
+gate: of the nets from that buffer's input up to the clock port, the one that
+brings the macros' clock pins nearest the registers' mean late arrival at SS
+on the placement's estimate, here the root buffer's net. Until run
+``slice-10`` the gate took a fixed three levels; once the estimates followed
+the extraction rules, the tree had one level fewer there, three levels
+reached the clock port, and the routed slice clocked its macros 44 ps before
+the registers' mean at SS. Each column of macros gets
 a ``BUFx12f`` beside its two clock pins, behind the gate. The gate and a
 column buffer take about 130 ps at SS where a leaf buffer and its parent
 take about 50, and feeding the gate from higher up makes up the difference.
@@ -552,9 +549,10 @@ clock arrival. The session times four scenes, the slow (SS) and fast (FF)
 corners in the functional mode and in the shift mode. Shift-mode hold needs
 the repair as much as functional hold, because every chain hop from a flop's
 ``QN`` to its neighbour's ``SI`` is short. The step repairs slew and load,
-then setup with a margin of 10 ps, then hold with a margin of 12 ps, and
-legalizes the placement. The hold margin keeps the few picoseconds by which
-the top's flat timing reads a block worse than the block alone.
+then setup with a margin of 10 ps, then hold with a margin of 5.9 ps, and
+legalizes the placement. The hold repair pads only the ends that miss the
+margin. The estimates of this step and of the global routes' step follow the
+extraction rules. The figures below are those of release 1.0's slice.
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +598,12 @@ Signals are routed on M2 to M6 and the clock on M4 to M6. Nothing is routed
 above M6, where the top's straps run. Global routing keeps a quarter of each
 layer's tracks in reserve, times the design on the global routes, repairs
 setup and hold with the same margins as after the tree, legalizes and routes
-the moved nets again. Detailed routing follows on M2 to M6. Each step is a
-session of its own and writes a database, a DEF and a netlist.
+the moved nets again. Between the setup and the hold repair it repairs slew
+and load once more with 10% of each limit in hand, with the scan enable free
+of its case analysis for that call, so that the scan enable's tree, which
+the setup repair rebuffers and sign-off times, is repaired too. Detailed
+routing follows on M2 to M6. Each step is a session of its own and writes a
+database, a DEF and a netlist. The table gives release 1.0's figures.
 
 .. list-table::
    :header-rows: 1

@@ -623,13 +623,25 @@ So the last stage, ``6_3_budget`` (``budget_eco.tcl``), works in flat
 timing's own frame. Flat timing of ``6_2_hold`` at FF in both modes, with the
 slice's own extraction, lists every slice input pin's earliest arrival
 (``slice_inputs_by_pin.tsv``). Each pin under its group's minimum plus
-``TOP_BUDGET_MARGIN`` (2 ps) gets one ``BUFx2`` right ahead of it, on its
-own branch of the net. The changed nets are routed again, and flat timing of
+``TOP_BUDGET_MARGIN`` (2 ps) gets a chain of ``BUFx2`` right ahead of it, on
+its own branch of the net, sized to its shortfall. The stage adds one buffer
+a round to every pin still short, and times the pins again on the
+placement's estimate, which follows the extraction rules; a pin leaves the
+rounds once its earliest arrival has moved by its shortfall, and at most
+``TOP_BUDGET_ROUNDS`` (6) buffers stand at one pin. One buffer moves a pin
+by 15 to 22 ps there. The changed nets are routed again, and flat timing of
 the result, with sign-off's extraction of the slice, checks every minimum
 once more. The margin covers the difference between the two extractions of
-the slice and the arrivals that rerouting moves. On run top-18 it took 18
-buffers, all on ``u_slice_4/ret_data``, and moved the earliest return data
-there from 4.4 ps to 8.3 ps against 6 ps (``runs/top-18-budget-eco.rst``).
+the slice and the arrivals that rerouting moves.
+
+On run top-18 the stage took 18 buffers, all on ``u_slice_4/ret_data``, and
+moved the earliest return data there from 4.4 ps to 8.3 ps against 6 ps
+(``runs/top-18-budget-eco.rst``). Since run ``slice-10`` four groups of the
+slice take their minimum from the slice's side (``ret_data`` 30.8 ps,
+``req_*`` 17.2 ps, ``ret_*`` 10.1 ps, scan 29.4 ps), and the top pads them
+where it delivers them earlier: on the west instances ``u_slice_0`` and
+``u_slice_4``, which take the return data and the requests from the early
+branch, and at a few scan inputs (``runs/top-19-slice-minimums.rst``).
 
 Open items
 ----------

@@ -37,19 +37,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.35]
+input_ns = [0.0172, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ret_data*"]
 modes = ["func"]
-input_ns = [0.006, 0.35]
+input_ns = [0.0308, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ret_valid", "ret_entry*", "ret_miss"]
 modes = ["func"]
-input_ns = [0.005, 0.35]
+input_ns = [0.0101, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -103,7 +103,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.012, 0.82]
+input_ns = [0.0294, 0.82]
 output_ns = [0.0, 0.82]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -117,19 +117,19 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["req_*"]
 modes = ["shift"]
-input_ns = [-0.015, 5.25]
+input_ns = [0.0172, 5.25]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ret_data*"]
 modes = ["shift"]
-input_ns = [0.006, 5.25]
+input_ns = [0.0308, 5.25]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ret_valid", "ret_entry*", "ret_miss"]
 modes = ["shift"]
-input_ns = [0.005, 5.25]
+input_ns = [0.0101, 5.25]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -159,7 +159,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.012, 5.25]
+input_ns = [0.0294, 5.25]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

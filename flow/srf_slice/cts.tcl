@@ -75,10 +75,9 @@ switch $step {
 
         # Macro gate on the tree
         # The gate stands between the macros' clock pins, and each column of macros gets a buffer behind it.
-        # The gate and a column buffer take about 135 ps at SS where a leaf buffer and the level above it
-        # take about 50, so the gate takes its clock macro_gate_levels levels above the nearest leaf buffer
-        # on a branch without a clock gate, and the macros are clocked about as late as the registers next
-        # to them.
+        # The gate and a column buffer take about 135 ps at SS where a leaf buffer takes about 25, so the
+        # gate takes its clock from a net above the nearest leaf buffer on a branch without a clock gate.
+        # Which net is decided below by timing, once the macros hang behind the gate.
         set pin_x [lmap iterm $macro_clock_pins {lindex [pin_center $iterm] 0}]
         set pin_y [lmap iterm $macro_clock_pins {lindex [pin_center $iterm] 1}]
         set gate_x [expr {round([tcl::mathop::+ {*}$pin_x] / [llength $pin_x])}]
@@ -103,21 +102,22 @@ switch $step {
         if {$nearest eq ""} {
             utl::error FLW 40 "no leaf buffer on a free branch of the clock tree for the macros"
         }
-        set feed [[$nearest findITerm A] getNet]
-        for {set level 0} {$level < $macro_gate_levels && [llength [$feed getBTerms]] == 0} {incr level} {
-            foreach driver [$feed getITerms] {
-                if {[$driver isOutputSignal]} {
-                    set feed [[[$driver getInst] findITerm A] getNet]
+        # The nets from the leaf buffer's input up to the clock port
+        set feeds [list [[$nearest findITerm A] getNet]]
+        while {[llength [[lindex $feeds end] getBTerms]] == 0} {
+            set driver ""
+            foreach iterm [[lindex $feeds end] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
                 }
             }
+            lappend feeds [[$driver findITerm A] getNet]
         }
-        [$macro_gate findITerm CLK] connect $feed
+        [$macro_gate findITerm CLK] connect [lindex $feeds 0]
         $macro_gate setLocation $gate_x $gate_y
         $macro_gate setPlacementStatus PLACED
         set gate_net [[$macro_gate findITerm GCLK] getNet]
         $gate_net setSigType CLOCK
-        puts [format "macro gate: %s fed from %s, %d levels above %s, %.1f um away" [$macro_gate getName] \
-            [$feed getName] $level [$nearest getName] [microns $nearest_distance]]
 
         # Macro clocks behind the gate
         set columns {}
@@ -142,6 +142,45 @@ switch $step {
             incr column_index
         }
         global_connect
+
+        # Feed of the macro gate by timing
+        # Of the nets above the leaf buffer, the gate takes the one that brings the macros' clock pins
+        # nearest the registers' mean late clock arrival at SS, so that the macros are clocked about as late
+        # as the registers that drive and capture them. A fixed count of levels, as before, depends on the
+        # depth of the tree: once the estimates followed the extraction rules, the tree lost a level and
+        # three levels reached the clock port, which clocked the macros about 40 ps early.
+        set ::clock_tree_built 1
+        set_propagated_clock [all_clocks]
+        set macro_clock_sta_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_128x64"] \
+            -filter "lib_pin_name == $macro_clock_pin"]
+        set register_clock_pins [all_registers -clock_pins]
+        set best ""
+        set best_gap inf
+        foreach feed $feeds {
+            [$macro_gate findITerm CLK] disconnect
+            [$macro_gate findITerm CLK] connect $feed
+            estimate_parasitics -placement
+            set macro_sum 0.0
+            foreach pin $macro_clock_sta_pins {
+                set macro_sum [expr {$macro_sum + [get_property $pin arrival_max_rise]}]
+            }
+            set macro_mean [expr {$macro_sum / [llength $macro_clock_sta_pins]}]
+            set register_sum 0.0
+            foreach pin $register_clock_pins {
+                set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+            }
+            set register_mean [expr {$register_sum / [llength $register_clock_pins]}]
+            puts [format "macro gate feed %s: macros %.1f ps, register mean %.1f ps" [$feed getName] $macro_mean \
+                $register_mean]
+            if {abs($macro_mean - $register_mean) < $best_gap} {
+                set best $feed
+                set best_gap [expr {abs($macro_mean - $register_mean)}]
+            }
+        }
+        [$macro_gate findITerm CLK] disconnect
+        [$macro_gate findITerm CLK] connect $best
+        puts [format "macro gate: %s fed from %s, %.1f ps from the register mean, %.1f um from %s" \
+            [$macro_gate getName] [$best getName] $best_gap [microns $nearest_distance] [$nearest getName]]
 
         # Scan chains by clock leaf
         # The chains were stitched by place, so they hop between leaves and clock gates all over the slice,
@@ -168,7 +207,7 @@ switch $step {
         report_stage_timing 5_2_before
         repair_design
         repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
+        repair_missed_hold $hold_margin
         detailed_placement
         check_placement -verbose
         estimate_parasitics -placement

@@ -19,7 +19,22 @@ switch $step {
         global_route -start_incremental
         repair_design
         repair_timing -setup -setup_margin $setup_margin
-        repair_timing -hold -hold_margin $hold_margin
+        # Slew and load once more, with the scan enable free for the moment. Both modes hold it by case
+        # analysis, so no repair timed its tree, which the setup repair rebuffers; sign-off times its slew
+        # all the same, and read an INVx1 with ten loads at 333 ps against 320 ps at SS
+        # (runs/slice-10-estimate.rst).
+        foreach mode {func shift} {
+            set_mode $mode
+            unset_case_analysis [get_ports scan_en]
+        }
+        set_mode func
+        repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+        set_mode func
+        set_case_analysis 0 [get_ports scan_en]
+        set_mode shift
+        set_case_analysis 1 [get_ports scan_en]
+        set_mode func
+        repair_missed_hold $hold_margin
         detailed_placement
         global_route -end_incremental -congestion_report_file $reports/6_1_groute.congestion.rpt
         check_placement -verbose

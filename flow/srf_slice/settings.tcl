@@ -45,15 +45,18 @@ set place_density 0.60
 
 # Clock tree
 set macro_clock_pin clk
-set macro_gate_levels 3
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Timing repair
-# The hold margin covers the few ps that the top's flat timing reads worse than the slice alone.
+# The hold margin is the difference measured between the flow's extraction and sign-off's at FF: 5.9 ps
+# on top-12 (+5.1 against -0.83 ps), 2.0 ps on the slice of slice-9. The minimum input delays of the
+# groups that the top pads include it (doc/flow.rst, minimum input delays).
 set setup_margin 10
-set hold_margin 12
+set hold_margin 5.9
+# Percent of the slew and load limits kept in hand after the setup repair on the global routes
+set limit_margin 10
 
 # Routing
 set signal_layers M2-M6

@@ -5,6 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set stage_dir $::env(STAGE_DIR)
 source $repo/flow/lib/stage.tcl
+source $::env(SLICE_TOOLS)
 source $repo/flow/srf_slice/settings.tcl
 
 # Macros
@@ -93,6 +94,11 @@ source $platform/setRC.tcl
 # Clock wires are estimated on the tree's own layer, M5, where the platform's figure is nearly three
 # times its resistance.
 set_wire_rc -clock -layer $clock_wire_layer
+# Estimates from the placement and the global routes follow the extraction rules that the routed slice is
+# timed with. With the layers' figures above alone, they put the clock tree about 17 ps later at FF after
+# global routing than the extraction does, and more so behind the clock gates, so the repairs padded input
+# paths that the routed slice does not need (runs/slice-10-estimate.rst).
+estimates_from_rules $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE)
 if {[info exists ::env(PREVIOUS)]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers

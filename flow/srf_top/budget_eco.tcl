@@ -1,9 +1,11 @@
-# srf_top budget ECO: one buffer ahead of each slice input pin that flat timing finds too early
+# srf_top budget ECO: a delay ahead of each slice input pin that flat timing finds too early
 # The slice's minimum input delays count from the mean clock arrival at the slice's own registers, a
 # frame that only flat timing has: the slice's view holds what the slice needs after its own padding, and
 # the top's repairs pad to that. Flat timing of the last hold repair lists every slice input pin's earliest
-# arrival at FF in each mode. Each pin under its group's minimum plus TOP_BUDGET_MARGIN (ps) gets one
-# buffer right ahead of it, on its own branch of the net, and the changed nets are routed again.
+# arrival at FF in each mode. Each pin under its group's minimum plus TOP_BUDGET_MARGIN (ps) gets a chain of
+# buffers right ahead of it, on its own branch of the net, sized to its shortfall: a buffer a round, until
+# this session's estimate finds the pin's earliest arrival later by the shortfall, or TOP_BUDGET_ROUNDS
+# buffers stand. The changed nets are then routed again.
 source $::env(TOP_FLOW)/setup.tcl
 source $::env(TOP_FLOW)/reports.tcl
 set out $::env(TOP_OUT)
@@ -21,6 +23,7 @@ if {![regexp {\nset min_input_delays \{([^\}]*)\}} $text -> minimums]} {
 
 # Pins under their minimum plus the margin, in either mode
 set short {}
+set group_of {}
 foreach table $::env(TOP_BUDGET_TABLES) {
     set file [open $table]
     foreach line [split [string trim [read $file]] \n] {
@@ -28,6 +31,7 @@ foreach table $::env(TOP_BUDGET_TABLES) {
         if {$offset < [dict get $minimums $group] + $margin} {
             if {![dict exists $short $pin] || $offset < [dict get $short $pin]} {
                 dict set short $pin $offset
+                dict set group_of $pin $group
             }
         }
     }
@@ -35,17 +39,49 @@ foreach table $::env(TOP_BUDGET_TABLES) {
 }
 puts "budget ECO: [dict size $short] slice input pins under their minimum plus $margin ps"
 
+set rounds $::env(TOP_BUDGET_ROUNDS)
+
+# Gains in this session's own timing, on wires estimated from the extraction rules
+estimates_from_rules $platform/rcx_patterns.rules
+estimate_parasitics -placement
+set base {}
+dict for {pin offset} $short {
+    dict set base $pin [get_property [get_pins $pin] arrival_min]
+}
+
 remove_fillers
 global_route -start_incremental
 set index 0
-dict for {pin offset} $short {
-    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
-        -buffer_name budget_buf_$index -net_name budget_net_$index]
-    puts [format "budget ECO: %-32s %6.2f ps, %s" $pin $offset [get_full_name $inst]]
-    incr index
+set open [dict keys $short]
+set chain {}
+for {set round 1} {$round <= $rounds && [llength $open]} {incr round} {
+    foreach pin $open {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+            -buffer_name budget_buf_$index -net_name budget_net_$index
+        dict incr chain $pin
+        incr index
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set still {}
+    foreach pin $open {
+        set need [expr {[dict get $minimums [dict get $group_of $pin]] + $margin - [dict get $short $pin]}]
+        if {[get_property [get_pins $pin] arrival_min] - [dict get $base $pin] < $need} {
+            lappend still $pin
+        }
+    }
+    puts "budget ECO: round $round, [llength $open] buffers, [llength $still] pins still short by the estimate"
+    set open $still
 }
+dict for {pin offset} $short {
+    set need [expr {[dict get $minimums [dict get $group_of $pin]] + $margin - $offset}]
+    set gain [expr {[get_property [get_pins $pin] arrival_min] - [dict get $base $pin]}]
+    puts [format "budget ECO: %-32s %6.2f ps, short by %5.2f, %d buffers, %5.2f ps later by the estimate" \
+        $pin $offset $need [dict get $chain $pin] $gain]
+}
+puts "budget ECO: $index buffers ahead of [dict size $short] pins, [llength $open] pins short by the estimate"
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $out/6_3_budget_congestion.rpt
 detailed_route -output_drc $out/6_3_budget_drc.rpt -verbose 1
 puts "router markers left: [mend_route]"
 puts "wiring faults: [wiring_faults]"
