@@ -272,16 +272,24 @@ final netlists), the protocol models, and the top's run top-8.
        delay set from the slice's side would let the top pad only the
        branches that need it.
      - serious
-     - Tried with 45 ps, the lowest figure at which the slice's repair pads
-       next to none of the bits (9): the block has 10,066 fewer placed
-       cells and flat timing meets hold, but the top's repair pads only to
-       the slice's view and delivers the return data at 8.2 ps, under the
-       minimum, so the contract (R11-6) fails. Not kept; the return data
-       keeps 6 ps and the slice pads it (``runs/slice-9-return-budget.rst``,
-       ``runs/top-17-budget-contract.rst``).
-     - ``make slice-input-hold``, ``make slice-hold-check``, ``make
-       flat-timing`` with its budget check (slice-9, top-17)
-     - open, target missed
+     - Tried with 45 ps in slice-9, the lowest figure at which the slice's
+       repair then padded next to none of the bits: the top's repair padded
+       only to the slice's view, and the contract (R11-6) failed. The cause
+       of the 45 ps was found in slice-10, on ``ret_data[438]`` at FF: the
+       flow never gave the layout tool's estimates the extraction rules, so
+       after global routing they put the clock tree 16.8 ps later than the
+       extraction and the capture behind the line gate 4.7 ps later than the
+       reference, and the slice's hold repair also padded ends that met its
+       margin (31 failing ends took 393 buffers). Both are fixed; the
+       minimums of ``ret_data``, ``req_*``, ``ret_*`` and scan are set from
+       the slice's side with the measured margin of 5.9 ps, and the top's
+       budget ECO sizes a chain of buffers to each pin's shortfall. A slice
+       now holds 22 hold buffers on input paths
+       (``runs/slice-10-estimate.rst``, ``runs/top-19-slice-minimums.rst``).
+     - ``make slice-hold-path``, ``make slice-input-hold``, ``make
+       slice-hold-check``, ``make flat-timing`` with its budget check
+       (slice-10, top-19)
+     - fixed on main (slice-10, top-19); release 1.1 has 1,681
    * - R11-6
      - The slice's minimum input delays are a requirement on the top, and
        nothing checked that the top meets them: on top-13 ``cfg_*`` reached

@@ -641,8 +641,8 @@ datatype 251 and their labels on datatype 2, as the platform's map gives them.
 .. figure:: figures/srf_slice_routed.png
    :width: 90%
 
-   The signal and clock wires of the routed slice of run ``slice-8`` (release
-   1.1) on M2 to M6, drawn by ``make slice-picture`` without the supply nets. The dark rows across the
+   The signal and clock wires of the routed slice of run ``slice-10`` (commit
+   05e8d38) on M2 to M6, drawn by ``make slice-picture`` without the supply nets. The dark rows across the
    die are the tracks of the M6 straps, and the pins run along the top edge.
 
 Views

@@ -27,7 +27,7 @@ alone.
 .. figure:: figures/srf_top_placed.png
    :width: 100%
 
-   The placed top of run ``top-12`` (release 1.1), drawn by ``make top-picture`` with the
+   The placed top of run ``top-19`` (commit 05e8d38), drawn by ``make top-picture`` with the
    placement density (bright is dense). The south row is slices 0 to 3, the
    north row slices 4 to 7, and the top's cells lie in the spine, most of them
    in its east half.

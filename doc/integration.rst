@@ -291,15 +291,15 @@ no input may arrive earlier than the following:
    * - Inputs
      - Earliest arrival
    * - ``req_*``
-     - −15 ps
+     - 17.2 ps
    * - ``ret_valid``, ``ret_entry``, ``ret_miss``
-     - 5 ps
+     - 10.1 ps
    * - ``ret_data``
-     - 6 ps
+     - 30.8 ps
    * - ``cfg_*``
      - −38.1 ps
    * - ``scan_en``, ``scan_in``
-     - 12 ps
+     - 29.4 ps
    * - ``bq_ack*``
      - 16 ps
    * - ``rst_n``
@@ -320,6 +320,15 @@ The configuration inputs pass the aging compare before they reach a
 register, so their figure is the one at which the slice pads none of them,
 −38.1 ps. It was 11 ps, which the top of ``top-13`` missed at slice 4
 (−3.6 ps).
+
+The requests, the return data, the return's control and scan take the
+figure at which the routed slice pads none of their bits, with a margin of
+5.9 ps (run ``slice-10``); until release 1.1 they were −15, 6, 5 and 12 ps,
+and each slice padded its return data itself. A top that delivers them
+earlier pads them on each instance's own branch near the slice pins, as the
+top of this project does in its budget ECO: 224 buffers at 223 pins of
+``u_slice_0``, ``u_slice_1``, ``u_slice_2`` and ``u_slice_4`` on run
+``top-19``.
 
 ``make handoff-check`` runs ``scripts/check_views.py`` on both levels. It
 prints one PASS or FAIL line a view and fails on any FAIL, a missing view or

@@ -252,3 +252,19 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - not read
      - 0
      - 93,903
+   * - :doc:`slice-10-estimate`
+     - sign-off (slice), ``--record``
+     - +62.7
+     - 0
+     - +5.9
+     - not read
+     - 0
+     - not taken
+   * - :doc:`top-19-slice-minimums`
+     - budget ECO; sign-off (top) fails one port buffer
+     - +61.9 (flat)
+     - 0
+     - +4.3 (flat)
+     - not read
+     - 0
+     - not taken

@@ -4,18 +4,18 @@ srf_slice,bench_hit_latency_cycles,10
 srf_slice,bench_m2s_requests_per_cycle,1
 srf_slice,bench_return_lines_per_cycle,0.808
 srf_slice,bench_slice_fill_hit_cycles,4
-srf_slice,cell_area_um2,4281.94
+srf_slice,cell_area_um2,4050.75
 srf_slice,core_area_um2,10253.9
 srf_slice,die_area_um2,10704.2
 srf_slice,excepted_endpoints,0
 srf_slice,exceptions,2
-srf_slice,hold_slack_ns,0.008426
+srf_slice,hold_slack_ns,0.00594
 srf_slice,period_ns,1.25
-srf_slice,power_mw,15.3778
-srf_slice,setup_slack_ns,0.057659
+srf_slice,power_mw,15.0277
+srf_slice,setup_slack_ns,0.062725
 srf_slice,synth_cells,20446
 srf_slice,timed_endpoints,26098
-srf_slice,wire_length_um,226542
+srf_slice,wire_length_um,213855
 srf_top,bench_drs_lines_per_cycle,1
 srf_top,bench_hit_latency_cycles,10
 srf_top,bench_m2s_requests_per_cycle,1

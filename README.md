@@ -9,33 +9,46 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 <img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of run top-18 at commit dfd9952
-(`runs/top-18-budget-eco.rst`): the release 1.1 layout with the budget ECO's
-18 buffers, signal routing on M1 to M7 over the eight slice abstracts.
-Release 1.0's routed top looks the same at this scale.
+The picture is the routed top of run top-19 at commit 05e8d38
+(`runs/top-19-slice-minimums.rst`): the top on the slice of run slice-10,
+signal routing on M1 to M7 over the eight slice abstracts. Release 1.0's and
+1.1's routed tops look the same at this scale.
 
-**Status: release 1.1 signed off at both levels with the release bars; one
-check of our own misses.** Release 1.1 is commit fd9a1b8. One `make signoff`
-with `SIGNOFF_OPTIONS=--release` in a new clone with an empty build folder
-at that commit gave SIGNOFF PASS at `srf_slice` and at `srf_top`, each with
-its record compared (`runs/release-1.1.rst`, `doc/release.rst`). Every check
-of our own passed on the same build but flat timing's budget check: the
-return data reaches one slice instance 1.6 ps under the slice's minimum
-input delay for it, while flat hold there is met. Two of the release's new
-targets for hold buffers are missed as well (Open items).
+**Status: release 1.1 signed off at both levels with the release bars; on
+the head of main the slice signs off with `--record` and the top misses one
+port buffer.**
+Release 1.1 is commit fd9a1b8. One `make signoff` with
+`SIGNOFF_OPTIONS=--release` in a new clone with an empty build folder at
+that commit gave SIGNOFF PASS at `srf_slice` and at `srf_top`, each with its
+record compared (`runs/release-1.1.rst`, `doc/release.rst`). Every check of
+our own passed on the same build but flat timing's budget check: the return
+data reached one slice instance 1.6 ps under the slice's minimum input delay
+for it.
 
-The head of main adds one stage to the top after release 1.1, a budget ECO
-in flat timing's own frame (run top-18, `runs/top-18-budget-eco.rst`): 18
-buffers ahead of the return data pins of `u_slice_4` that arrived under the
-slice's minimum, so flat timing's budget check passes (8.3 ps against 6 ps).
-One `make signoff` with `--record` in a new clone of dfd9952 with an empty
-build folder gave SIGNOFF PASS at both levels, and every check of our own
-passed on the same build, the budget check included. The release runs of the
-head have not been made.
+The head of main changes two things after release 1.1. The top ends with a
+budget ECO in flat timing's own frame (run top-18), which now sizes a chain
+of buffers to each slice input pin's shortfall. And the slice's return-data
+padding is fixed at its cause (run slice-10, `runs/slice-10-estimate.rst`):
+the flow never gave the router's estimates the extraction rules, so they
+put the slice's clock tree 16.8 ps late at FF after global routing, and the
+slice's hold repair also padded ends that met its margin. With both fixed,
+four groups of slice inputs take their minimum input delay from the slice's
+side, and the top pads them near the pins where it delivers them earlier. A
+slice now holds 22 hold buffers on its input paths (1,681 in release 1.1)
+and the block 235,869 placed cells (253,843). On the layouts of top-19 the
+slice's sign-off run with `--record` gave SIGNOFF PASS and flat timing with
+its budget check passes in both modes at both corners. The top's sign-off
+run fails one item: the setup repair on the global routes rebuilt the logic
+behind the input `bret_valid` and left that port without its buffer
+(`runs/top-19-slice-minimums.rst`). The top is not signed off on the head
+until a port-buffer step puts it back; release 1.2 is to be made from this
+flow after that.
 
 Release 1.0 is commit e768639 (`runs/release-1.0.rst`). To build it, check
 out e768639 and run `make signoff` with an empty build folder; to build
 release 1.1, do the same at fd9a1b8 (about 2 h 10 min on 15 cores).
+The targets table below is release 1.1's; release 1.2's comes from its own
+release run.
 
 ## Targets and results
 
@@ -65,7 +78,8 @@ build. Release 1.0's figures are in `doc/release.rst`.
 | Block power (1.1) | at most 150 mW at SS on the workload | 134.0 mW with the slices (192.5 in 1.0) | top sign-off `power` |
 | Slice placed cells (1.1) | at most 25,938 | 25,533 | slice sign-off |
 | Hold buffers at the west ports and the early edge (1.1) | at most 300 | 1,158 (missed; 2,706 in 1.0) | `make hold-check` |
-| Hold buffers on a slice's input paths (1.1) | at most 100 | 1,681 (missed) | `make slice-hold-check` |
+| Hold buffers on a slice's input paths (1.1) | at most 100 | 1,681 (missed) | `make slice-hold-path` | one return-data hold path at FF stage by stage, on a stage's database with the placement's or the global routes' estimate or an extraction (`HOLD_PATH_STAGE`, `HOLD_PATH_WIRES`, `HOLD_PATH_CORNERS`) |
+| `make slice-hold-check` |
 | DRC and LVS | clean | no violation at either level; LVS by tracing, ASAP7 has no LVS deck | sign-off `drc`, `lvs` |
 | Scan | chains of at most 400 flops | 20 chains of at most 302 flops a slice, 194 chains of at most 376 flops in all, every one shifts | `make scan-check` |
 | Withdrawn 64x256 shape | none in any netlist | none in 6 netlists, the hand-off copies included | `make target-check` |
@@ -88,7 +102,7 @@ instance by flat timing (`runs/slice-8-input-budgets.rst`,
 last hold repair of the top on sign-off's own constraints, asking for 5 ps
 (`runs/top-13-slice-budgets.rst`).
 
-Two of the new targets are missed, and both come from the early branch. At
+In release 1.1 two of the new targets are missed, and both come from the early branch. At
 FF the branch lies only 25 to 37 ps ahead of the mean while it is held
 inside the 62.5 ps bound at SS, and most `bret_data` bits need 31 to 33 ps,
 so the west ports keep about one hold buffer a bit. The same branch launches
@@ -101,29 +115,34 @@ into the slices under that minimum, so they are kept as a patch of the flow
 
 ## Open items
 
-`signoff/pending` lists the two release 1.1 targets for hold buffers that
-our own checks miss. These items stand open, each with its figure and cause:
+`signoff/pending` lists the target for hold buffers at the west ports that
+our own check misses on the head of main (release 1.1 missed that one and
+the slice's input paths). These items stand open, each with its figure and
+cause:
 
 - **Slice budgets as a requirement on the top** (R11-6), in release 1.1.
   Flat timing fails where an instance's earliest arrival at a group of slice
   inputs is below the group's minimum (`scripts/check_budgets.py`, fault
   case in CI). On the release 1.1 build the return data reaches `u_slice_4`
-  at 4.4 ps against 6 ps, because the top's repairs pad to the slice's view,
-  which does not carry the minimum. The head's budget ECO meets it (top-18),
-  but no release run of the head has been made.
-- **Hold buffers at the west ports** (target 300): 1,158 in release 1.1,
-  against 2,706 in 1.0. The early branch gains only 25 to 37 ps at FF while
-  it is held inside the 62.5 ps bound at SS (R11-1 in
-  `doc/design_review.rst`). The best approach so far, 536, is kept as a patch
-  (`runs/top-16-west-ports.rst`).
+  at 4.4 ps against 6 ps. The head's budget ECO meets every minimum (top-18,
+  top-19), but no release run of the head has been made.
+- **Top port buffer on the head** (top-19). The top's sign-off run fails
+  `electrical` on `bret_valid`, which drives logic with no buffer between:
+  the setup repair on the global routes rebuilt the cone behind it. Top-18
+  and release 1.1 pass. A port-buffer step after the top's last repair is
+  the next change, then the top's stages from there and its sign-off run.
+- **Hold buffers at the west ports** (target 300): 1,158 in release 1.1 and
+  1,155 with 61 at the early edge on top-19, against 2,706 in 1.0. The
+  early branch gains only 25 to 37 ps at FF while it is held inside the
+  62.5 ps bound at SS (R11-1 in `doc/design_review.rst`). The third
+  approach (`runs/top-16-west-ports.rst`) holds 863 on the slice of
+  slice-10, and its return data is covered by the budget ECO, but flat
+  timing then fails hold in shift at FF by 2.5 ps, so it stays a patch
+  (`runs/top-19-slice-minimums.rst`). Three approaches have been made.
 - **Hold buffers on the slice's input paths** (target 100): 1,681 a slice in
-  release 1.1, 1,445 of them on `ret_data`, which the early branch launches
-  into the west slices. A minimum set from the slice's side (45 ps) left 9
-  and the block 10,066 cells smaller, but the top then delivered the return
-  data at 8.2 ps, far under it, so it is not kept
-  (`runs/slice-9-return-budget.rst`, R11-5).
-- **Block size.** The block has 253,843 placed cells, 61 more than the
-  layouts of 617351a, against the plan's 216,000, because the top has twice
+  release 1.1; 22 on the head of main (slice-10), with no release run yet.
+- **Block size.** The block has 253,843 placed cells in release 1.1 and
+  235,869 on top-19, against the plan's 216,000, because the top has twice
   its estimated cells (`doc/spec.rst`).
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
@@ -172,9 +191,10 @@ sign-off command. Rumur (Debian package `rumur`) runs the protocol models.
 | `make handoff handoff-check` | the views for the chip in `build/handoff/`, read back against the routed levels (`doc/integration.rst`) |
 | `make own-checks flat-timing` | scan shift through every chain, the target and hit-latency checks, and flat timing, on the routed levels |
 | `make xcheck line-map tests` | the four-state reset check, the line map check, the floorplan check and the withdrawn-shape stop |
+| `make slice-hold-path` | one return-data hold path at FF stage by stage, on a stage's database with the placement's or the global routes' estimate or an extraction (`HOLD_PATH_STAGE`, `HOLD_PATH_WIRES`, `HOLD_PATH_CORNERS`) |
 | `make slice-hold-check` | the routed slice's hold buffers by group (input paths, scan, elsewhere), failing above `SLICE_HOLD_LIMIT` (100) on input paths |
 | `make top-hold` | the top's last hold repair, on the constraints and SPEF of sign-off's slack check of the repaired top |
-| `make top-budget` | the top's budget ECO: flat timing of the last hold repair, then a buffer ahead of each slice input pin under its group's minimum input delay plus `TOP_BUDGET_MARGIN` (2 ps) |
+| `make top-budget` | the top's budget ECO: flat timing of the last hold repair, then a chain of buffers ahead of each slice input pin under its group's minimum input delay plus `TOP_BUDGET_MARGIN` (2 ps), sized to its shortfall |
 | `make hold-check TOP_RUN=NAME` | the routed top's hold buffers by group (west ports, early group's edge, scan, elsewhere), failing above `HOLD_LIMIT` (300) at the west ports and the early edge together |
 | `make own-checks-fault xcheck-fault line-map-fault handoff-check-fault hold-check-fault` | each own check on its bad input from `tests/cases/`, which it must fail |
 | `make ci-flow` | the slice through global placement, its checks and the equivalence proof |
