@@ -5,7 +5,8 @@
 # arrival at FF in each mode. Each pin under its group's minimum plus TOP_BUDGET_MARGIN (ps) gets a chain of
 # buffers right ahead of it, on its own branch of the net, sized to its shortfall: a buffer a round, until
 # this session's estimate finds the pin's earliest arrival later by the shortfall, or TOP_BUDGET_ROUNDS
-# buffers stand. The changed nets are then routed again.
+# buffers stand. Each input port that meets logic with no buffer gets one again (below). The changed nets
+# are then routed again.
 source $::env(TOP_FLOW)/setup.tcl
 source $::env(TOP_FLOW)/reports.tcl
 set out $::env(TOP_OUT)
@@ -80,6 +81,41 @@ dict for {pin offset} $short {
         $pin $offset $need [dict get $chain $pin] $gain]
 }
 puts "budget ECO: $index buffers ahead of [dict size $short] pins, [llength $open] pins short by the estimate"
+
+# Port buffers
+# Every input port meets buffers or inverters only, as sign-off's electrical check asks. A setup repair
+# after placement may rebuild a port's cone and merge its buffer into a gate: on top-19 the repair on the
+# global routes left bret_valid driving an AND2x4. Each such port gets a buffer again here, after the last
+# repair, ahead of all of its loads. Clock ports drive the tree and are left to it.
+set port_cell $::env(TOP_PORT_CELL)
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_index 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set logic {}
+    foreach pin $loads {
+        set lib_cell [lindex [get_lib_cells -of_objects [get_cells -of_objects $pin]] 0]
+        if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+            lappend logic [get_full_name $pin]
+        }
+    }
+    if {[llength $logic]} {
+        insert_buffer -buffer_cell $port_cell -load_pins $loads \
+            -buffer_name port_buf_$port_index -net_name port_net_$port_index
+        puts "port buffers: $name met [join $logic {, }]; port_buf_$port_index ahead of [llength $loads] pins"
+        incr port_index
+    }
+}
+puts "port buffers: $port_index inserted"
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_3_budget_congestion.rpt
 detailed_route -output_drc $out/6_3_budget_drc.rpt -verbose 1

@@ -151,6 +151,9 @@ TOP_BUDGET_TABLES := $(foreach mode,func shift,$(TOP_BUDGET_FLAT)/$(mode)_FF/sli
 TOP_BUDGET_MARGIN ?= 2
 TOP_BUDGET_CELL ?= BUFx2_ASAP7_75t_R
 TOP_BUDGET_ROUNDS ?= 6
+# Buffer that the same stage puts back at an input port whose buffer a repair has merged into a gate; the
+# cell that the placement's port buffering chose at most ports
+TOP_PORT_CELL ?= BUFx2_ASAP7_75t_R
 
 $(TOP_BUDGET_SLICE_SPEF)/FF.spef: $(TOP_SLICE_LIB_FF)
 	mkdir -p $(@D)
@@ -162,7 +165,7 @@ $(TOP_BUDGET_TABLES) &: $(TOP)/6_2_hold.odb $(TOP_BUDGET_SLICE_SPEF)/FF.spef flo
 	    FLAT_OUT=$(TOP_BUDGET_FLAT) FLAT_SLICE_PARASITICS=$(TOP_BUDGET_SLICE_SPEF)
 	for table in $(TOP_BUDGET_TABLES); do test -s $$table || { echo "flat timing left no $$table"; exit 1; }; done
 
-$(eval $(call top_stage,6_3_budget,$(TOP)/6_2_hold.odb $(TOP_BUDGET_TABLES) $(TOP_SCENE_COMMON),$(TOP_FLOW)/budget_eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/6_2_hold.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) TOP_BUDGET_CELL=$(TOP_BUDGET_CELL) TOP_BUDGET_ROUNDS=$(TOP_BUDGET_ROUNDS) TOP_BUDGET_SLICE_SDC=$(CURDIR)/$(srf_slice_SDC) TOP_BUDGET_TABLES="$(abspath $(TOP_BUDGET_TABLES))"))
+$(eval $(call top_stage,6_3_budget,$(TOP)/6_2_hold.odb $(TOP_BUDGET_TABLES) $(TOP_SCENE_COMMON),$(TOP_FLOW)/budget_eco.tcl,TOP_DB=$(CURDIR)/$(TOP)/6_2_hold.odb $(TOP_SCENE_ENV) TOP_TREE=1 TOP_BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) TOP_BUDGET_CELL=$(TOP_BUDGET_CELL) TOP_BUDGET_ROUNDS=$(TOP_BUDGET_ROUNDS) TOP_PORT_CELL=$(TOP_PORT_CELL) TOP_BUDGET_SLICE_SDC=$(CURDIR)/$(srf_slice_SDC) TOP_BUDGET_TABLES="$(abspath $(TOP_BUDGET_TABLES))"))
 
 # Final views for sign-off: DEF, netlist and GDS, from the budget ECO on the routed top, or from another
 # stage named by TOP_LAST
