@@ -244,7 +244,8 @@ Stages
    * - ``top-budget``
      - ``budget_eco.tcl``, ``flow/flat_timing.tcl``
      - ``6_3_budget``, a buffer ahead of each slice input pin that flat
-       timing finds under its group's minimum input delay
+       timing finds under its group's minimum input delay, and a buffer
+       again at each input port that meets logic with none
    * - ``top-final``
      - ``gds.py``
      - ``build/srf_top/final/srf_top.def``, ``.v`` and ``.gds``
@@ -642,6 +643,20 @@ slice take their minimum from the slice's side (``ret_data`` 30.8 ps,
 where it delivers them earlier: on the west instances ``u_slice_0`` and
 ``u_slice_4``, which take the return data and the requests from the early
 branch, and at a few scan inputs (``runs/top-19-slice-minimums.rst``).
+
+Port buffers
+------------
+
+Sign-off's electrical check asks for a buffer or an inverter at every
+digital port. Placement buffers the ports, but a later setup repair may
+rebuild a port's cone and merge its buffer into a gate: on run top-19 the
+repair on the global routes left ``bret_valid`` driving an ``AND2x4``, and
+the top's sign-off run failed on it. So the budget ECO stage, which follows
+the top's last repair, also walks every input port but the clocks. A port
+whose loads include a cell that is neither a buffer nor an inverter gets a
+``BUFx2`` (``TOP_PORT_CELL``) ahead of all its loads before the changed nets
+are routed again. On the layouts of top-19 that is ``bret_valid`` alone
+(run top-20, ``runs/top-20-port-buffer.rst``).
 
 Open items
 ----------

@@ -268,3 +268,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - not read
      - 0
      - not taken
+   * - :doc:`top-20-port-buffer`
+     - sign-off (top), ``--record``
+     - +77.5
+     - 0
+     - +5.2
+     - not read
+     - 0
+     - not taken

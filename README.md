@@ -9,14 +9,13 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 <img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of run top-19 at commit 05e8d38
-(`runs/top-19-slice-minimums.rst`): the top on the slice of run slice-10,
+The picture is the routed top of run top-20 at commit bd41d0b
+(`runs/top-20-port-buffer.rst`): the top on the slice of run slice-10,
 signal routing on M1 to M7 over the eight slice abstracts. Release 1.0's and
 1.1's routed tops look the same at this scale.
 
 **Status: release 1.1 signed off at both levels with the release bars; on
-the head of main the slice signs off with `--record` and the top misses one
-port buffer.**
+the head of main both levels sign off with `--record`.**
 Release 1.1 is commit fd9a1b8. One `make signoff` with
 `SIGNOFF_OPTIONS=--release` in a new clone with an empty build folder at
 that commit gave SIGNOFF PASS at `srf_slice` and at `srf_top`, each with its
@@ -25,24 +24,23 @@ our own passed on the same build but flat timing's budget check: the return
 data reached one slice instance 1.6 ps under the slice's minimum input delay
 for it.
 
-The head of main changes two things after release 1.1. The top ends with a
-budget ECO in flat timing's own frame (run top-18), which now sizes a chain
-of buffers to each slice input pin's shortfall. And the slice's return-data
-padding is fixed at its cause (run slice-10, `runs/slice-10-estimate.rst`):
-the flow never gave the router's estimates the extraction rules, so they
-put the slice's clock tree 16.8 ps late at FF after global routing, and the
-slice's hold repair also padded ends that met its margin. With both fixed,
-four groups of slice inputs take their minimum input delay from the slice's
-side, and the top pads them near the pins where it delivers them earlier. A
-slice now holds 22 hold buffers on its input paths (1,681 in release 1.1)
-and the block 235,869 placed cells (253,843). On the layouts of top-19 the
-slice's sign-off run with `--record` gave SIGNOFF PASS and flat timing with
-its budget check passes in both modes at both corners. The top's sign-off
-run fails one item: the setup repair on the global routes rebuilt the logic
-behind the input `bret_valid` and left that port without its buffer
-(`runs/top-19-slice-minimums.rst`). The top is not signed off on the head
-until a port-buffer step puts it back; release 1.2 is to be made from this
-flow after that.
+The head of main changes three things after release 1.1. The top ends with
+a budget ECO in flat timing's own frame (run top-18), which now sizes a
+chain of buffers to each slice input pin's shortfall. The slice's
+return-data padding is fixed at its cause (run slice-10,
+`runs/slice-10-estimate.rst`): the flow never gave the router's estimates
+the extraction rules, so they put the slice's clock tree 16.8 ps late at FF
+after global routing, and the slice's hold repair also padded ends that met
+its margin. With both fixed, four groups of slice inputs take their minimum
+input delay from the slice's side, and the top pads them near the pins
+where it delivers them earlier (run top-19). A slice now holds 22 hold
+buffers on its input paths (1,681 in release 1.1) and the block 235,870
+placed cells (253,843). And the top's last stage puts a buffer back at each
+input port whose buffer a setup repair merged into a gate (run top-20,
+`runs/top-20-port-buffer.rst`). On the layouts of top-20 the sign-off runs
+with `--record` gave SIGNOFF PASS at the slice (slice-10) and at the top
+(top-20), and every check of our own passes but `make hold-check`. Release
+1.2 is to be made from this flow.
 
 Release 1.0 is commit e768639 (`runs/release-1.0.rst`). To build it, check
 out e768639 and run `make signoff` with an empty build folder; to build
@@ -78,8 +76,7 @@ build. Release 1.0's figures are in `doc/release.rst`.
 | Block power (1.1) | at most 150 mW at SS on the workload | 134.0 mW with the slices (192.5 in 1.0) | top sign-off `power` |
 | Slice placed cells (1.1) | at most 25,938 | 25,533 | slice sign-off |
 | Hold buffers at the west ports and the early edge (1.1) | at most 300 | 1,158 (missed; 2,706 in 1.0) | `make hold-check` |
-| Hold buffers on a slice's input paths (1.1) | at most 100 | 1,681 (missed) | `make slice-hold-path` | one return-data hold path at FF stage by stage, on a stage's database with the placement's or the global routes' estimate or an extraction (`HOLD_PATH_STAGE`, `HOLD_PATH_WIRES`, `HOLD_PATH_CORNERS`) |
-| `make slice-hold-check` |
+| Hold buffers on a slice's input paths (1.1) | at most 100 | 1,681 (missed) | `make slice-hold-check` |
 | DRC and LVS | clean | no violation at either level; LVS by tracing, ASAP7 has no LVS deck | sign-off `drc`, `lvs` |
 | Scan | chains of at most 400 flops | 20 chains of at most 302 flops a slice, 194 chains of at most 376 flops in all, every one shifts | `make scan-check` |
 | Withdrawn 64x256 shape | none in any netlist | none in 6 netlists, the hand-off copies included | `make target-check` |
@@ -125,12 +122,7 @@ cause:
   inputs is below the group's minimum (`scripts/check_budgets.py`, fault
   case in CI). On the release 1.1 build the return data reaches `u_slice_4`
   at 4.4 ps against 6 ps. The head's budget ECO meets every minimum (top-18,
-  top-19), but no release run of the head has been made.
-- **Top port buffer on the head** (top-19). The top's sign-off run fails
-  `electrical` on `bret_valid`, which drives logic with no buffer between:
-  the setup repair on the global routes rebuilt the cone behind it. Top-18
-  and release 1.1 pass. A port-buffer step after the top's last repair is
-  the next change, then the top's stages from there and its sign-off run.
+  top-19, top-20), but no release run of the head has been made.
 - **Hold buffers at the west ports** (target 300): 1,158 in release 1.1 and
   1,155 with 61 at the early edge on top-19, against 2,706 in 1.0. The
   early branch gains only 25 to 37 ps at FF while it is held inside the
