@@ -220,10 +220,14 @@ final netlists), the protocol models, and the top's run top-8.
        the band to 59.5 ps, a flop with less hold time and a slower port
        buffer leave one buffer a bit, 536 in all, but bring the return data
        into the west slices under their minimum input delay, so that flow
-       is kept as a patch (``runs/top-16-west-ports.rst``).
+       is kept as a patch (``runs/top-16-west-ports.rst``). On the slice
+       of slice-10 the third approach holds 863 and its return data is
+       covered by the budget ECO, but flat hold in shift fails by 2.5 ps
+       (``runs/top-19-slice-minimums.rst``). Release 1.2 holds 1,216
+       (``runs/release-1.2.rst``).
      - ``make hold-check``, port offsets at SS, TT and FF in the flow, top
-       sign-off hold and ``clocks`` (top-13)
-     - open, target missed
+       sign-off hold and ``clocks`` (top-13, release 1.2)
+     - open, target missed: best figure 863 (patch), 1,216 in release 1.2
    * - R11-2
      - The parking register (525 bits) and the first request register
        (80 bits) load from the port registers through one mux beside them.
@@ -289,7 +293,8 @@ final netlists), the protocol models, and the top's run top-8.
      - ``make slice-hold-path``, ``make slice-input-hold``, ``make
        slice-hold-check``, ``make flat-timing`` with its budget check
        (slice-10, top-19)
-     - fixed on main (slice-10, top-19); release 1.1 has 1,681
+     - fixed in release 1.2 (slice-10, top-19, ``runs/release-1.2.rst``):
+       22 buffers; release 1.1 has 1,681
    * - R11-6
      - The slice's minimum input delays are a requirement on the top, and
        nothing checked that the top meets them: on top-13 ``cfg_*`` reached
@@ -307,6 +312,7 @@ final netlists), the protocol models, and the top's run top-8.
        there went from 4.4 ps to 8.3 ps.
      - ``make flat-timing``, ``make budget-check-fault`` (CI), slice
        sign-off ``sdc`` (top-17), budget ECO (top-18)
-     - fixed on main after release 1.1 (top-18); release 1.1 has
+     - fixed in release 1.2 (top-18, ``runs/release-1.2.rst``): every
+       group at every instance at or above its minimum; release 1.1 has
        ``ret_data`` at 4.4 ps against 6 ps
 

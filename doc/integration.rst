@@ -328,7 +328,7 @@ and each slice padded its return data itself. A top that delivers them
 earlier pads them on each instance's own branch near the slice pins, as the
 top of this project does in its budget ECO: 224 buffers at 223 pins of
 ``u_slice_0``, ``u_slice_1``, ``u_slice_2`` and ``u_slice_4`` on run
-``top-19``.
+``top-19`` and in release 1.2.
 
 ``make handoff-check`` runs ``scripts/check_views.py`` on both levels. It
 prints one PASS or FAIL line a view and fails on any FAIL, a missing view or

@@ -312,3 +312,181 @@ Open items of 1.1
   the top's 1,568 in the release run's draw, and as many in a second draw
   (``--seed 2``) on the same build, both with no violation. The windows that
   the two draws share were not counted.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 9e615eb. It keeps release 1.1's function, ports, hit
+latency, throughput, outline and locked limits, and changes the layout flow
+in three places:
+
+* the slice's router estimates follow the extraction rules, and the slice's
+  hold repair pads only the ends that miss its margin; the return data,
+  requests, return tags and scan inputs take their minimum input delay from
+  the routed slice with a margin of 5.9 ps (``runs/slice-10-estimate.rst``,
+  R11-5 in :doc:`design_review`);
+* the top's last stage, ``6_3_budget``, gives each slice input pin that flat
+  timing finds under its group's minimum a chain of buffers sized to its
+  shortfall (``runs/top-18-budget-eco.rst``,
+  ``runs/top-19-slice-minimums.rst``);
+* the same stage puts a buffer back at each input port whose buffer a setup
+  repair merged into a gate (``runs/top-20-port-buffer.rst``).
+
+Its figures come from one ``make signoff`` with the release bars
+(``SIGNOFF_OPTIONS=--release``) in a new clone of that commit with an empty
+build folder and the locked limits beside it, recorded in
+``runs/release-1.2.rst``.
+
+The design is signed off: the run gave SIGNOFF PASS at ``srf_slice`` and at
+``srf_top`` with the release bars, each with its lock check applied and its
+record compared, and every check of our own passed on the same build, flat
+timing's budget check included. ``make signoff`` ended with status 0. One
+target stays missed, hold buffers at the west ports, and is listed below.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - ``make signoff SIGNOFF_OPTIONS=--release``
+   * - ``srf_slice``
+     - SIGNOFF PASS, 29 passed, lock applied, record compared (19 of 19)
+   * - ``srf_top``
+     - SIGNOFF PASS, 30 passed, lock applied, record compared (19 of 19)
+
+Figures against the targets
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - Target
+     - Limit
+     - 1.1
+     - 1.2
+   * - hit latency
+     - at most 11 cycles
+     - worst 11, workload 10
+     - worst 11 in the ``hits`` run, 10 in the workload, on the RTL and on
+       both levels' final netlists
+   * - DRS lines, M2S requests per cycle
+     - at least 1.0
+     - 1.000, 1.000
+     - 1.000, 1.000
+   * - fill and hit per slice
+     - every 4 cycles
+     - 4.000 cycles
+     - 4.000 cycles
+   * - slack, slice
+     - not negative
+     - +57.7, +8.4 ps
+     - setup +62.7 ps at SS, hold +5.9 ps at FF
+   * - slack, top
+     - not negative
+     - +85.9, +5.4 ps
+     - setup +77.5 ps at SS, hold +5.2 ps at FF in both modes
+   * - top hold at FF, func and shift (1.1 and 1.2 target)
+     - at least +5 ps
+     - +5.4, +5.4 ps
+     - +5.2, +5.2 ps
+   * - flat timing
+     - not negative
+     - +66.6, +4.1 ps
+     - setup +61.9 ps at SS, hold +4.3 ps at FF, in both modes
+   * - slice minimum input delays at every instance (1.2 target: in the
+       release run)
+     - each group's minimum
+     - missed at ``u_slice_4``, ``ret_data`` 4.4 against 6 ps
+     - met by every group at every instance; ``ret_data`` 32.9 against
+       30.8 ps
+   * - port registers from the mean arrival
+     - at most 62.5 ps
+     - slice 8.6 ps, top 56.2 ps
+     - slice 12.3 ps, top 56.3 ps
+   * - static IR drop
+     - 1.0% slice, 1.5% top
+     - 0.37%, 0.89%
+     - 0.31%, 0.87%
+   * - slice power at SS on the workload
+     - at most 17 mW
+     - 15.38 mW
+     - 15.03 mW
+   * - block power at SS on the workload
+     - at most 150 mW
+     - 134.0 mW
+     - 131.2 mW
+   * - slice placed cells
+     - at most 25,938
+     - 25,533
+     - 23,206
+   * - placed cells of the block (1.2 target)
+     - fewer than main's 253,861
+     - 253,843
+     - 235,870
+   * - hold buffers on a slice's input paths (1.2 target)
+     - at most 100
+     - 1,681 (missed)
+     - 22
+   * - hold buffers at the west ports and the early edge
+     - at most 300
+     - 1,158 (missed)
+     - 1,216 (missed)
+   * - partition utilization
+     - 52%
+     - 52.04% at the floorplan, 56.35% routed
+     - 52.04% at the floorplan, 54.10% routed
+   * - channels
+     - at most 12 µm
+     - 10.0 µm, all six
+     - 10.0 µm, all six
+   * - SLVT share
+     - at most 28%
+     - 1.44% of the chip
+     - 0.83% of the chip (slice 0.56%, top 1.84%)
+   * - scan
+     - chains of at most 400 flops
+     - 20 a slice of at most 302, 194 of at most 376
+     - 20 chains of at most 302 flops a slice, 194 chains of at most 376
+       flops in all, every one shifts
+   * - withdrawn 64x256 shape
+     - none
+     - none in 6 netlists
+     - none in 6 netlists, the hand-off copies included
+   * - release run (1.2 target)
+     - one clean ``make signoff`` with ``--release``
+     - status 2 (budget check)
+     - SIGNOFF PASS at both levels, lock applied, every own check passing,
+       status 0
+
+The block has 235,870 placed cells (eight slices of 23,206 and the top's
+50,222), against 253,843 in 1.1. Views are built and read back as before
+(``make handoff handoff-check``, 11 views a level, both passed).
+
+Open items of 1.2
+-----------------
+
+* **Hold buffers at the west ports** (target 300): 1,216, 1,155 at the west
+  ports and 61 at the early edge. The early branch gains only 25 to 37 ps
+  at FF while it is held inside the 62.5 ps bound at SS (R11-1 in
+  :doc:`design_review`). The best figure, 863, comes from the third
+  approach, which fails flat hold in shift at FF by 2.5 ps and stays a patch
+  (``runs/top-16-west-ports.rst``, ``runs/top-19-slice-minimums.rst``).
+  Listed on ``signoff/pending``.
+* About 2,780 nets cross the spine's worst cut against the plan's 1,710
+  (DR-9); detailed routing ends with no marker.
+* The block has 235,870 placed cells against the plan's 216,000.
+* Figures that rest on the memory's typical-only timing view or its empty
+  GDS are estimates, as in 1.0.
+* The slice's equivalence proof in CI runs with the checker's control rule
+  off (``tools/README.rst``). Sign-off's own ``equiv`` check passes on the
+  final slice.
+* The slice's mutant draw keeps one survivor in control logic, which is not
+  visible at the ports (:doc:`verification`).
+* The DRC deck reads a sample of windows: 36 of the slice's 117 and 314 of
+  the top's 1,568 in the release run's draw, and as many in a second draw
+  (``--seed 2``) on the same build, both with no violation. The windows that
+  the two draws share were not counted.

@@ -276,3 +276,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - not read
      - 0
      - not taken
+   * - :doc:`release-1.2`
+     - sign-off, both levels, release bars
+     - +77.5
+     - 0
+     - +5.2
+     - not read
+     - 0
+     - 93,974

@@ -14,46 +14,44 @@ The picture is the routed top of run top-20 at commit bd41d0b
 signal routing on M1 to M7 over the eight slice abstracts. Release 1.0's and
 1.1's routed tops look the same at this scale.
 
-**Status: release 1.1 signed off at both levels with the release bars; on
-the head of main both levels sign off with `--record`.**
-Release 1.1 is commit fd9a1b8. One `make signoff` with
-`SIGNOFF_OPTIONS=--release` in a new clone with an empty build folder at
-that commit gave SIGNOFF PASS at `srf_slice` and at `srf_top`, each with its
-record compared (`runs/release-1.1.rst`, `doc/release.rst`). Every check of
-our own passed on the same build but flat timing's budget check: the return
-data reached one slice instance 1.6 ps under the slice's minimum input delay
-for it.
+**Status: release 1.2 signed off at both levels with the release bars, the
+lock check applied, and every check of our own passing.**
+Release 1.2 is commit 9e615eb. One `make signoff` with
+`SIGNOFF_OPTIONS=--release` in a new clone with an empty build folder and
+the locked limits beside it gave SIGNOFF PASS at `srf_slice` and at
+`srf_top`, each with its lock check applied and its record compared, and
+every check of our own passed on the same build, flat timing's budget check
+included: `make signoff` ended with status 0 (`runs/release-1.2.rst`,
+`doc/release.rst`). One target of the releases stays missed: hold buffers at
+the west ports and the early edge, 1,216 against 300 (open items below).
 
-The head of main changes three things after release 1.1. The top ends with
-a budget ECO in flat timing's own frame (run top-18), which now sizes a
-chain of buffers to each slice input pin's shortfall. The slice's
-return-data padding is fixed at its cause (run slice-10,
-`runs/slice-10-estimate.rst`): the flow never gave the router's estimates
-the extraction rules, so they put the slice's clock tree 16.8 ps late at FF
-after global routing, and the slice's hold repair also padded ends that met
-its margin. With both fixed, four groups of slice inputs take their minimum
-input delay from the slice's side, and the top pads them near the pins
-where it delivers them earlier (run top-19). A slice now holds 22 hold
-buffers on its input paths (1,681 in release 1.1) and the block 235,870
-placed cells (253,843). And the top's last stage puts a buffer back at each
-input port whose buffer a setup repair merged into a gate (run top-20,
-`runs/top-20-port-buffer.rst`). On the layouts of top-20 the sign-off runs
-with `--record` gave SIGNOFF PASS at the slice (slice-10) and at the top
-(top-20), and every check of our own passes but `make hold-check`. Release
-1.2 is to be made from this flow.
+Release 1.2 changes three things after release 1.1. The slice's return-data
+padding is fixed at its cause (run slice-10, `runs/slice-10-estimate.rst`):
+the flow never gave the router's estimates the extraction rules, so they
+put the slice's clock tree 16.8 ps late at FF after global routing, and the
+slice's hold repair also padded ends that met its margin. With both fixed,
+four groups of slice inputs take their minimum input delay from the slice's
+side. The top ends with a budget ECO in flat timing's own frame (runs
+top-18, top-19), which sizes a chain of buffers to each slice input pin
+that it delivers under its minimum. And the same last stage puts a buffer
+back at each input port whose buffer a setup repair merged into a gate (run
+top-20, `runs/top-20-port-buffer.rst`). A slice now holds 22 hold buffers
+on its input paths (1,681 in release 1.1), and the block 235,870 placed
+cells (253,843).
 
-Release 1.0 is commit e768639 (`runs/release-1.0.rst`). To build it, check
-out e768639 and run `make signoff` with an empty build folder; to build
-release 1.1, do the same at fd9a1b8 (about 2 h 10 min on 15 cores).
-The targets table below is release 1.1's; release 1.2's comes from its own
-release run.
+Release 1.0 is commit e768639 (`runs/release-1.0.rst`) and release 1.1 is
+commit fd9a1b8 (`runs/release-1.1.rst`). To build either, check out its
+commit in a new clone, make `build/` a link to an empty folder, and run
+`make signoff SIGNOFF_OPTIONS=--release`; each took about 2 h 10 min on 15
+cores, and release 1.2 about 2 h 40 min.
 
 ## Targets and results
 
 Every figure below comes from one `make signoff SIGNOFF_OPTIONS=--release`
-from a clean checkout of commit fd9a1b8 (`runs/release-1.1.rst`): the
+from a clean checkout of commit 9e615eb (`runs/release-1.2.rst`): the
 sign-off command at both levels, and the project's own checks on the same
-build. Release 1.0's figures are in `doc/release.rst`.
+build, with `make hold-check` and `make slice-hold-check` run after it on
+that build. Release 1.0's and 1.1's figures are in `doc/release.rst`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -61,35 +59,37 @@ build. Release 1.0's figures are in `doc/release.rst`.
 | DRS lines per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | M2S requests per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | Fill and hit per slice | one each every 4 cycles | 4.000 cycles | bench, `workload` run |
-| Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +57.7 ps, hold +8.4 ps | slice sign-off |
-| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +85.9 ps, hold +5.4 ps in both modes | top sign-off |
-| Top hold margin (1.1) | at least +5 ps at FF | +5.4 ps | top sign-off `slack` |
-| Flat timing, top with slices | no negative slack | setup +66.6 ps at SS, hold +4.1 ps at FF, in both modes | `make flat-timing` |
-| Slice minimum input delays at every instance (1.1) | each group's minimum | all groups met but `ret_data` at `u_slice_4`: 4.4 ps against 6 ps (missed) | `make flat-timing` |
-| Port registers from the mean clock arrival | at most 62.5 ps | slice 8.6 ps, top 56.2 ps | sign-off `clocks` |
-| Partition utilization | 52% | 52.04% at the floorplan, 56.35% routed | `make target-check` |
+| Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +62.7 ps, hold +5.9 ps | slice sign-off |
+| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +77.5 ps, hold +5.2 ps in both modes | top sign-off |
+| Top hold margin (1.1) | at least +5 ps at FF | +5.2 ps in func and in shift | top sign-off `slack` |
+| Flat timing, top with slices | no negative slack | setup +61.9 ps at SS, hold +4.3 ps at FF, in both modes | `make flat-timing` |
+| Slice minimum input delays at every instance (1.1) | each group's minimum | every group met at every instance; `ret_data` earliest 32.9 ps against 30.8 ps | `make flat-timing` |
+| Port registers from the mean clock arrival | at most 62.5 ps | slice 12.3 ps, top 56.3 ps | sign-off `clocks` |
+| Partition utilization | 52% | 52.04% at the floorplan, 54.10% routed | `make target-check` |
 | Channels between partitions | at most 12 um | 10.0 um, all six | `make target-check` |
-| SLVT share | at most 28% of cells | 1.44% of the chip (slice 1.22%, top 2.34%) | `make target-check` |
-| Static IR drop, slice | at most 1.0% | 0.37% | slice sign-off |
-| Static IR drop, top | at most 1.5% | 0.89% | top sign-off |
-| Slice power (1.1) | at most 17 mW at SS on the workload | 15.38 mW (22.7 in 1.0) | slice sign-off `power` |
-| Block power (1.1) | at most 150 mW at SS on the workload | 134.0 mW with the slices (192.5 in 1.0) | top sign-off `power` |
-| Slice placed cells (1.1) | at most 25,938 | 25,533 | slice sign-off |
-| Hold buffers at the west ports and the early edge (1.1) | at most 300 | 1,158 (missed; 2,706 in 1.0) | `make hold-check` |
-| Hold buffers on a slice's input paths (1.1) | at most 100 | 1,681 (missed) | `make slice-hold-check` |
+| SLVT share | at most 28% of cells | 0.83% of the chip (slice 0.56%, top 1.84%) | `make target-check` |
+| Static IR drop, slice | at most 1.0% | 0.31% | slice sign-off |
+| Static IR drop, top | at most 1.5% | 0.87% | top sign-off |
+| Slice power (1.1) | at most 17 mW at SS on the workload | 15.03 mW (15.38 in 1.1, 22.7 in 1.0) | slice sign-off `power` |
+| Block power (1.1) | at most 150 mW at SS on the workload | 131.2 mW with the slices (134.0 in 1.1, 192.5 in 1.0) | top sign-off `power` |
+| Slice placed cells (1.1) | at most 25,938 | 23,206 | slice sign-off |
+| Block placed cells (1.2) | fewer than 253,861 | 235,870 (253,843 in 1.1) | slice and top sign-off |
+| Hold buffers at the west ports and the early edge (1.1) | at most 300 | 1,216 (missed; 1,158 in 1.1, 2,706 in 1.0) | `make hold-check` |
+| Hold buffers on a slice's input paths (1.1) | at most 100 | 22 (1,681 in 1.1) | `make slice-hold-check` |
 | DRC and LVS | clean | no violation at either level; LVS by tracing, ASAP7 has no LVS deck | sign-off `drc`, `lvs` |
 | Scan | chains of at most 400 flops | 20 chains of at most 302 flops a slice, 194 chains of at most 376 flops in all, every one shifts | `make scan-check` |
 | Withdrawn 64x256 shape | none in any netlist | none in 6 netlists, the hand-off copies included | `make target-check` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%; top 100% and 100% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95% (one survivor, not visible at the ports); top 100% and 100% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at both levels, then the release bars | slice SIGNOFF PASS; top SIGNOFF PASS; both with `--release`, record compared | `make signoff SIGNOFF_OPTIONS=--release` |
+| Sign-off | SIGNOFF PASS at both levels, then the release bars | slice SIGNOFF PASS; top SIGNOFF PASS; both with `--release`, lock check applied, record compared | `make signoff SIGNOFF_OPTIONS=--release` |
+| Release run (1.2) | one clean `make signoff` with `--release`, every own check passing | make status 0 | `make signoff SIGNOFF_OPTIONS=--release` |
 
 At synthesis a slice has 20,446 cells (6,022 flops and four macros) and the
-top's own logic 31,989. Routed, a slice has 25,533 placed cells and the top
-49,579, taps and fill aside, 253,843 in all (`doc/spec.rst`, first
+top's own logic 31,943. Routed, a slice has 23,206 placed cells and the top
+50,222, taps and fill aside, 235,870 in all (`doc/spec.rst`, first
 estimates).
 
-Release 1.1 recovers power and area without a change of function, ports,
+Release 1.1 recovered power and area without a change of function, ports,
 outline or locked limits: a clock gate ahead of each slice's four macros
 (`runs/slice-7-macro-gate.rst`), an early branch of the top's tree for the
 west port registers (`runs/top-11-early-clock.rst`), minimum input delays of
@@ -97,45 +97,34 @@ the slice by group, set in both constraint files and checked at every
 instance by flat timing (`runs/slice-8-input-budgets.rst`,
 `runs/top-17-budget-contract.rst`), scan chains ordered by clock leaf, and a
 last hold repair of the top on sign-off's own constraints, asking for 5 ps
-(`runs/top-13-slice-budgets.rst`).
+(`runs/top-13-slice-budgets.rst`). Release 1.2 keeps all of that.
 
-In release 1.1 two of the new targets are missed, and both come from the early branch. At
-FF the branch lies only 25 to 37 ps ahead of the mean while it is held
-inside the 62.5 ps bound at SS, and most `bret_data` bits need 31 to 33 ps,
-so the west ports keep about one hold buffer a bit. The same branch launches
-the return data into the slices of the west half, so the slice's minimum
-input delay for `ret_data` is 6 ps and each slice pads its 512 return bits
-itself (1,445 of its 1,681 buffers on input paths). Two more approaches at
-the west ports leave one buffer a bit, 536 in all, but bring the return data
-into the slices under that minimum, so they are kept as a patch of the flow
-(`runs/top-16-west-ports.rst`) until the two budgets are set together.
+One target is still missed, and it comes from the early branch. At FF the
+branch lies only 25 to 37 ps ahead of the mean while it is held inside the
+62.5 ps bound at SS, and most `bret_data` bits need 31 to 33 ps, so the west
+ports keep about one hold buffer a bit. Three approaches at the west ports
+have been made; the third leaves 863 buffers but fails flat hold in shift
+by 2.5 ps, so it is kept as a patch of the flow
+(`runs/top-16-west-ports.rst`, `runs/top-19-slice-minimums.rst`).
 
 ## Open items
 
-`signoff/pending` lists the target for hold buffers at the west ports that
-our own check misses on the head of main (release 1.1 missed that one and
-the slice's input paths). These items stand open, each with its figure and
-cause:
+`signoff/pending` lists the one target that our own check misses in
+release 1.2 and on the head of main: hold buffers at the west ports and the
+early edge. These items stand open, each with its figure and cause:
 
-- **Slice budgets as a requirement on the top** (R11-6), in release 1.1.
-  Flat timing fails where an instance's earliest arrival at a group of slice
-  inputs is below the group's minimum (`scripts/check_budgets.py`, fault
-  case in CI). On the release 1.1 build the return data reaches `u_slice_4`
-  at 4.4 ps against 6 ps. The head's budget ECO meets every minimum (top-18,
-  top-19, top-20), but no release run of the head has been made.
-- **Hold buffers at the west ports** (target 300): 1,158 in release 1.1 and
-  1,155 with 61 at the early edge on top-19, against 2,706 in 1.0. The
-  early branch gains only 25 to 37 ps at FF while it is held inside the
-  62.5 ps bound at SS (R11-1 in `doc/design_review.rst`). The third
-  approach (`runs/top-16-west-ports.rst`) holds 863 on the slice of
-  slice-10, and its return data is covered by the budget ECO, but flat
-  timing then fails hold in shift at FF by 2.5 ps, so it stays a patch
-  (`runs/top-19-slice-minimums.rst`). Three approaches have been made.
-- **Hold buffers on the slice's input paths** (target 100): 1,681 a slice in
-  release 1.1; 22 on the head of main (slice-10), with no release run yet.
-- **Block size.** The block has 253,843 placed cells in release 1.1 and
-  235,869 on top-19, against the plan's 216,000, because the top has twice
-  its estimated cells (`doc/spec.rst`).
+- **Hold buffers at the west ports** (target 300): 1,216 in release 1.2
+  (1,155 at the west ports, 61 at the early edge), 1,158 in release 1.1 and
+  2,706 in 1.0. The early branch gains only 25 to 37 ps at FF while it is
+  held inside the 62.5 ps bound at SS (R11-1 in `doc/design_review.rst`).
+  The best figure, 863, comes from the third approach
+  (`runs/top-16-west-ports.rst`) on the slice of slice-10: its return data
+  is covered by the budget ECO, but flat timing then fails hold in shift at
+  FF by 2.5 ps, so it stays a patch (`runs/top-19-slice-minimums.rst`).
+  Three approaches have been made.
+- **Block size.** The block has 235,870 placed cells in release 1.2 (253,843
+  in 1.1) against the plan's 216,000, because the top has twice its
+  estimated cells (`doc/spec.rst`).
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
   between columns 2 and 3 and at the east end, and detailed routing ends
@@ -143,7 +132,7 @@ cause:
 - **Estimates.** `fakeram7_128x64` has a typical timing view only, read at
   every corner, and an empty GDS, which sign-off takes as a black box. The
   slice's timing at the macro pins, the macros' power (13.5 of the slice's
-  15.38 mW) and DRC and LVS inside the macro outlines rest on that.
+  15.03 mW) and DRC and LVS inside the macro outlines rest on that.
 - **Equivalence proof in CI.** From release 1.1 the slice's proof runs
   with the checker's control rule off, because with the macros' clock behind
   a clock gate that rule's one point stayed undecided within the budget. The
@@ -154,8 +143,9 @@ cause:
   windows. With a second draw (`--seed 2`) on release 1.0's build, 60 of the
   slice's 117 windows and about 438 of the top's 1,568 have been checked,
   with no violation in either draw (`runs/release-1.0.rst`). On release
-  1.1's build both draws (36 and 314 windows each) found no violation; the
-  windows that they share were not counted (`runs/release-1.1.rst`).
+  1.1's and release 1.2's builds both draws (36 and 314 windows each) found
+  no violation; the windows that they share were not counted
+  (`runs/release-1.1.rst`, `runs/release-1.2.rst`).
 
 ## RTL freeze
 
