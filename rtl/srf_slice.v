@@ -163,6 +163,7 @@ module srf_slice #(
     wire               return_valid;
     wire [5:0]         return_entry;
     wire               return_miss;
+    wire               return_filling;
     wire               return_accept;
     wire               return_drop;
     wire               pick_valid;
@@ -195,6 +196,7 @@ module srf_slice #(
         .return_valid     (return_valid),
         .return_entry     (return_entry),
         .return_miss      (return_miss),
+        .return_filling   (return_filling),
         .return_accept    (return_accept),
         .return_drop      (return_drop),
         .fill_done        (fill_done),
@@ -257,6 +259,7 @@ module srf_slice #(
         .return_valid   (return_valid),
         .return_entry   (return_entry),
         .return_miss    (return_miss),
+        .return_filling (return_filling),
         .return_accept  (return_accept),
         .crd_fill       (crd_fill),
         .fill_done      (fill_done),

@@ -40,6 +40,7 @@ module srf_slice_entries #(
     input  wire               return_valid,
     input  wire [5:0]         return_entry,
     input  wire               return_miss,
+    input  wire               return_filling,
     output wire               return_accept,
     output wire               return_drop,
     input  wire               fill_done,
@@ -72,10 +73,13 @@ module srf_slice_entries #(
     wire [ENTRIES-1:0] served;
     wire [ENTRIES-1:0] prefetch;
     wire [ENTRIES-1:0] aged;
+    wire [ENTRIES-1:0] retiring;
     wire [ENTRIES-1:0] allocated = state_wait | state_sent | state_out | state_staged;
 
+    // A closed staged entry leaves staged_q one edge after its cancel or last
+    // read, so it is offered to hints as free already in that cycle.
     assign live = allocated & ~cancelled & ~served;
-    assign visible = allocated & ~served;
+    assign visible = allocated & ~served & ~retiring;
     assign staged = state_staged;
     assign sent = state_sent;
 
@@ -89,15 +93,15 @@ module srf_slice_entries #(
     wire [ENTRIES-1:0] free_first;
 
     srf_slice_first #(.WIDTH(ENTRIES)) u_free_first (
-        .request (~allocated),
+        .request (~allocated | retiring),
         .grant   (free_first),
         .any     (free_any)
     );
 
     assign allocate = free_first & {ENTRIES{allocate_request}};
 
-    // return classification
-    wire return_outstanding = |(state_out & return_select);
+    // return classification, one return an entry
+    wire return_outstanding = |(state_out & return_select) & ~return_filling;
     wire return_orphan = |(cancelled & ~waiting & return_select);
     wire return_discard = return_valid & return_outstanding & return_orphan;
     wire return_requeue = return_valid & return_outstanding & ~return_orphan & return_miss;
@@ -154,7 +158,7 @@ module srf_slice_entries #(
             reg       cancelled_q;
             reg       served_q;
             reg       prefetch_q;
-            reg [7:0] age_q;
+            reg [8:0] age_q;
 
             wire start = (match_start & match[entry]) | (pending_start & pending_select[entry]);
             wire send = pick_send & pick[entry];
@@ -200,12 +204,12 @@ module srf_slice_entries #(
                 end
             end
 
-            // age in ticks since allocation, held at 255
+            // age in ticks since allocation, held at 256 to stay above every limit
             always @(posedge age_clk) begin
                 if (allocate[entry]) begin
-                    age_q <= 8'd0;
-                end else if (age_tick & allocated[entry] & (age_q != 8'd255)) begin
-                    age_q <= age_q + 8'd1;
+                    age_q <= 9'd0;
+                end else if (age_tick & allocated[entry] & ~age_q[8]) begin
+                    age_q <= age_q + 9'd1;
                 end
             end
 
@@ -216,7 +220,8 @@ module srf_slice_entries #(
             assign cancelled[entry] = cancelled_q;
             assign served[entry] = served_q;
             assign prefetch[entry] = prefetch_q;
-            assign aged[entry] = live[entry] & (age_limit != 8'd0) & (age_q > age_limit);
+            assign retiring[entry] = retire;
+            assign aged[entry] = live[entry] & (age_limit != 8'd0) & (age_q > {1'b0, age_limit});
         end
     endgenerate
 

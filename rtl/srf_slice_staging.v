@@ -34,6 +34,7 @@ module srf_slice_staging (
     output reg          return_valid,
     output wire [5:0]   return_entry,
     output reg          return_miss,
+    output wire         return_filling,
     input  wire         return_accept,
     output reg          crd_fill,
 
@@ -120,6 +121,11 @@ module srf_slice_staging (
     assign fill_start = fill_waiting & ~write_second & ~reading & ~pending_start & ~direct_start;
     assign fill_done = write_second;
     assign fill_entry = write_entry;
+
+    // the entry of a return already holds a line that waits or is being written
+    assign return_filling = (line_ready[0] & (line_entry_0 == return_entry))
+                          | (line_ready[1] & (line_entry_1 == return_entry))
+                          | (write_second & (write_entry == return_entry));
 
     always @(posedge clk) begin
         if (reset) begin

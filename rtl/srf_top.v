@@ -257,6 +257,7 @@ wire [6:0]  lookup_index;
 wire [15:0] lookup_tag;
 wire [6:0]  check_index;
 wire        check_in_use;
+wire        check_taken;
 wire [7:0]  credit_floor;
 wire [7:0]  credit_resume;
 wire [7:0]  age_limit;
@@ -320,7 +321,8 @@ srf_top_tag_table u_tag_table (
     .lookup_index(lookup_index),
     .lookup_tag(lookup_tag),
     .check_index(check_index),
-    .check_in_use(check_in_use)
+    .check_in_use(check_in_use),
+    .return_taken(check_taken)
 );
 
 // egress, merge points at columns 0 and 2, registers at columns 1 and 3
@@ -437,6 +439,7 @@ srf_top_egress u_egress (
     .demand_drop(demand_drop),
     .check_index(check_index),
     .check_in_use(check_in_use),
+    .check_taken(check_taken),
     .lookup_index(lookup_index),
     .lookup_tag(lookup_tag),
     .release_line(release_line),

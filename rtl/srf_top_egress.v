@@ -24,6 +24,7 @@ module srf_top_egress (
 
     output wire [6:0]   check_index,
     input  wire         check_in_use,
+    output wire         check_taken,
     output wire [6:0]   lookup_index,
     input  wire [15:0]  lookup_tag,
     output wire         release_line,
@@ -52,6 +53,8 @@ assign check_index = demand_index;
 assign lookup_index = demand_index;
 
 wire       fifo_write = demand_valid & check_in_use;
+
+assign check_taken = fifo_write;
 wire [2:0] write_entry = {3{fifo_write}} & (3'd1 << write_pointer);
 wire [2:0] read_entry = {2'd0, demand_pop} << read_pointer;
 

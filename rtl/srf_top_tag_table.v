@@ -1,6 +1,7 @@
 // Demand tag table, 128 host tags.
 // An entry is taken by the lowest free index when a demand read issues and is
-// released when its line leaves on DRS. The tag is written one cycle after
+// released when its line leaves on DRS. It takes one return, and a further
+// return for the index is dropped like one for a free index. The tag is written one cycle after
 // the issue, and the release takes effect one cycle after the handshake,
 // because drs_ready comes late. The lowest free index is kept in a register so
 // that the arbiter's request does not wait for the search. Both candidates for
@@ -25,7 +26,8 @@ module srf_top_tag_table (
     input  wire [6:0]  lookup_index,
     output wire [15:0] lookup_tag,
     input  wire [6:0]  check_index,
-    output wire        check_in_use
+    output wire        check_in_use,
+    input  wire        return_taken
 );
 
 reg run;
@@ -58,6 +60,7 @@ reg [127:0] in_use;
 reg [127:0] first_onehot;
 reg [127:0] write_onehot;
 reg [127:0] release_onehot;
+reg [127:0] returned;
 integer     k;
 
 always @* begin
@@ -73,6 +76,16 @@ always @(posedge clk) begin
         in_use <= 128'd0;
     else
         in_use <= (in_use & ~release_onehot) | (first_onehot & {128{alloc}});
+end
+
+// returns taken, cleared when the index is given out again
+always @(posedge clk) begin
+    for (k = 0; k < 128; k = k + 1) begin
+        if (alloc && first_onehot[k])
+            returned[k] <= 1'b0;
+        else if (return_taken && check_index == k[6:0])
+            returned[k] <= 1'b1;
+    end
 end
 
 // lowest free index, a binary tree of seven levels
@@ -136,6 +149,6 @@ generate
 endgenerate
 
 assign lookup_tag = tag_flat[16*lookup_index +: 16];
-assign check_in_use = in_use[check_index];
+assign check_in_use = in_use[check_index] & ~returned[check_index];
 
 endmodule
