@@ -248,11 +248,13 @@ Each model carries the kit's conditions of its corner.
      - 0.77 V
      - 0 °C
 
-The hand-off takes the final GDS and netlists and the top's last database
-(``6_1_eco.odb`` of the run ``TOP_RUN``) as they stand, and never starts a
-layout run, so both levels must be routed and streamed first. The slice's
-models and abstract come from its own rule (``make slice-views``), and the
-top's from ``flow/srf_top/views.tcl``, in one layout session for each corner.
+The hand-off takes the final GDS and netlists and the database of the top's
+last stage (``6_3_budget.odb`` of the run ``TOP_RUN``), which holds the
+budget ECO's buffer chains and the port buffer at ``bret_valid``, as they
+stand. It never starts a layout run, so both levels must be routed and
+streamed first. The slice's models and abstract come from its own rule
+(``make slice-views``), and the top's from ``flow/srf_top/views.tcl``, in
+one layout session for each corner.
 Each session loads its corner alone, because with several corners loaded the
 fast model takes the slow corner's clock-to-output and hides hold at the chip.
 The models are written from the functional constraints without

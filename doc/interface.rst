@@ -235,6 +235,13 @@ requests for the other slices behind it. The stride case (every hint for one
 slice) does not hold the return port, because the arbiter issues at most
 one speculative request every four cycles to each slice.
 
+A slice holds at most four waiting reads, which are the reads of entries in
+flight and the reads of staged entries that wait for the SRAM. A further
+read that would have to wait holds the slice's requests, and through the
+ingress possibly those of the other slices, until one of the four begins its
+read. The held read is then handled as its entry stands at that time, so it
+is a demand read if the entry no longer matches.
+
 Hit latency
 ~~~~~~~~~~~
 
@@ -264,7 +271,8 @@ backend, *outstanding* once issued, and *staged* once its line is written.
        Dropped while throttled (``HINT_DROP_THROTTLE``) or when no entry is
        free (``HINT_DROP_FULL``).
    * - MemSpecRd, an entry for the line exists
-     - Dropped (``HINT_DROP_DUP``), also while the entry is cancelled.
+     - Dropped (``HINT_DROP_DUP``), also while the entry is cancelled and
+       not yet freed.
    * - MemRd, staged entry
      - Served from the staging buffer (``READ_STAGED``).
    * - MemRd, queued or outstanding entry
@@ -278,10 +286,23 @@ backend, *outstanding* once issued, and *staged* once its line is written.
      - The matching entry is cancelled (``INVALIDATE`` counts requests that
        found an entry). No response.
 
-An entry is freed when the reads that matched it have been served. A later
-read of the same line is a demand read. A lookup that misses is followed by
-a prefetch of the same entry. Returns for an entry are taken in any order
-with returns for other entries and for demand reads.
+An entry stops matching once a read of it begins to read the staging
+buffer. Reads that must wait for the SRAM or for the fill keep the entry
+matching until the first of them begins, and all of them are served from it.
+A read, hint or invalidate right behind a read of a staged line may
+therefore find no entry. The read is then a demand read, the hint allocates
+a new entry, and the invalidate finds none and is not counted in
+``INVALIDATE``. Whether such a request still finds the entry is free, since
+the front end's own timing decides it.
+
+A staged entry that has been cancelled or read is freed once no read waits
+for it or is reading it, from the cycle after the cancel or after the end of
+its last read. From that cycle a hint for its line allocates a new entry,
+and a read of the line is a demand read.
+
+A lookup that misses is followed by a prefetch of the same entry. Returns
+for an entry are taken in any order with returns for other entries and for
+demand reads.
 
 Cancel
 ~~~~~~
@@ -332,10 +353,15 @@ Races on one line or resource
    * - read, then hint, same line
      - The read is a demand read. The hint allocates an entry.
    * - hint or read, then invalidate
-     - The entry is cancelled. A read that matched before the invalidate is
-       served from the entry.
+     - The entry is cancelled, unless a read of it has begun to read the
+       staging buffer, in which case the invalidate finds no entry (above).
+       A read that matched before the invalidate is served from the entry.
    * - invalidate, then read
      - The read is a demand read.
+   * - invalidate, then hint
+     - The hint allocates a new entry if the cancelled entry was staged with
+       no read waiting or reading, because that entry is freed in the next
+       cycle. Otherwise the hint is dropped until the entry is freed.
    * - read and fill of one entry in one cycle
      - The read waits and is served once the fill's two beats are written.
    * - age-out or throttle against a match in the same cycle
@@ -356,8 +382,12 @@ Races on one line or resource
        free credits are below ``CREDIT_FLOOR``.
    * - return for a free entry, or for an entry that has no request
        outstanding
-     - Dropped and counted (``RETURN_DROP``).
-   * - demand return for an index that is not in use
+     - Dropped and counted (``RETURN_DROP``), and one with ``bret_miss``
+       high sends no prefetch. An entry has no request outstanding from the
+       moment a return with its line is taken, while the line waits to be
+       written and after.
+   * - demand return for an index that is not in use, or whose return has
+       already been taken
      - Dropped and counted (``RETURN_DROP``).
    * - event counter at 0xFFFF_FFFF
      - The next event makes it 0.
@@ -365,8 +395,9 @@ Races on one line or resource
      - Completes as usual. Counters keep their values. ``STATUS`` reads 0
        credits and throttled.
    * - M2S request during a control reset
-     - Accepted and handled with the register values in force before the
-       reset, until the defaults reach the core logic (at most 4 cycles).
+     - Accepted. A request taken 4 or more core cycles after the first
+       ``ctl_clk`` edge that samples ``ctl_rst_n`` low sees the defaults.
+       An earlier one may see the old values or the defaults.
 
 The front end sees no write. The host's write to a line must be ordered by
 the backend, then a MemInv for that line must be accepted by every front
@@ -391,8 +422,11 @@ Aging
 A free-running prescaler ages every allocated entry once every 16 cycles.
 An entry whose age exceeds ``AGE_LIMIT`` is cancelled, at most one entry in
 each slice in each cycle. The age counts from the allocation, in units of
-16 cycles, so with ``AGE_LIMIT`` of n the entry is cancelled between 16n and
-16(n+1)+8 cycles after the hint. ``AGE_LIMIT`` of 0 turns aging off.
+16 cycles, so with ``AGE_LIMIT`` of n (1 to 255) the entry is cancelled
+between 16n and 16(n+1)+8 cycles after the hint. ``AGE_LIMIT`` of 0 turns
+aging off. No entry is then cancelled by age, but the ages still count from
+the allocation, so a limit written later cancels at once the entries that
+are already older than it.
 
 Registers
 ---------
@@ -498,7 +532,8 @@ alone returns them to their defaults and a core reset alone keeps them.
      - ``RETURN_DROP``
      - RC
      - 0
-     - returns dropped (unknown or free ID, or a cancelled entry)
+     - returns dropped (unknown or free ID, no request outstanding, or a
+       cancelled entry)
    * - 0x130
      - ``DRS_LINES``
      - RC
@@ -506,8 +541,9 @@ alone returns them to their defaults and a core reset alone keeps them.
      - lines sent on DRS
 
 RC is read, and clear by a write. Counters are 32 bits wide and wrap. A
-register value written over AXI4-Lite reaches the core logic at most 4 core
-cycles after the write response.
+request taken on ``m2s_req`` 4 or more core cycles after the write response
+of a register write is handled with the new value. An earlier request may
+see the old value or the new one.
 
 .. _resets:
 
@@ -545,7 +581,9 @@ The AXI4-Lite ready outputs are low at every ``ctl_clk`` edge before C+2.
        their values. The backend is reset with the core domain.
    * - control alone
      - Returns the registers and counters to their defaults. Traffic goes
-       on. AXI4-Lite transfers in progress are lost.
+       on. AXI4-Lite transfers in progress are lost. The counters count the
+       events of every request taken from edge C on, and the events of
+       earlier requests may be lost.
    * - both (power-up)
      - Both the above. While both are low the control clock runs at the
        core rate so that the control registers take their reset.

@@ -44,15 +44,17 @@ marked demanded, and a request of the entry that is still queued is
 promoted to demand priority. A MemRd that matches nothing becomes a demand
 read. The slice passes it to the arbiter, the top records its host tag in
 the demand tag table, and the returned line goes straight to the DRS port
-without touching a slice. An entry is freed once the reads that matched it
-have been served.
+without touching a slice. An entry stops matching when the first read of
+it starts, and it is freed in the cycle after the last read that pins it
+ends, so a new hint can take it from then on.
 
 MemInv and MemInvNT cancel a matching entry. Entries also age out after the
 programmed age limit, and while the backend's free credits are below the
 programmed floor the block is throttled (new hints are dropped, queued
-speculative requests are withdrawn and staged entries are cancelled). The
-outcome of each request, and of each race on one line, is tabled in
-:doc:`interface`.
+speculative requests are withdrawn and staged entries are cancelled). A
+cancelled staged entry that no read pins is freed in the cycle after the
+cancel. The outcome of each request, and of each race on one line, is
+tabled in :doc:`interface`.
 
 Throughput
 ~~~~~~~~~~
@@ -91,10 +93,12 @@ Units
        line leaves on DRS
    * - Backend arbiter
      - top, east
-     - four request slots for each slice, one backend request a cycle and
-       never without a credit, demand and promoted requests first, then
-       round robin with at most one speculative request every four cycles
-       for each slice
+     - four request slots for each slice, of which the arbiter sees the
+       oldest urgent request (a demand read, or an urgent or promoted lookup
+       or prefetch), or the oldest request when none is urgent. One backend
+       request a cycle, never without a credit. Urgent requests go round
+       robin over the slices ahead of speculative ones, and each slice gets
+       at most one speculative request every four cycles.
    * - Egress crossbar
      - top, spine
      - the gather bus, a 9:1 selection over the eight slices and the demand
@@ -108,7 +112,8 @@ Units
      - ``ENTRIES`` keys of 43 bits in flops, one clock gate for each entry
    * - Entry state and aging
      - slice
-     - state, pin count, demanded and cancelled flags, age
+     - state, pin count, demanded and cancelled flags, a 9-bit age that
+       counts age ticks from the allocation and holds at 256
    * - Pending-demand queue
      - slice
      - reads waiting for an entry in flight
@@ -137,29 +142,34 @@ are listed below with their wire counts from the port list of ``srf_slice``.
      - Protocol
    * - ``req_``
      - 63
-     - Requests from the ingress (op, key, host tag). The top holds four
-       request credits for each slice and sends a request only with a
-       credit. ``crd_req`` pulses once for each request that the slice takes
-       out of its input queue.
+     - Requests from the ingress (op, key, host tag), where ``req_op`` is 0
+       for a hint, 1 for a read and 2 for an invalidate. The top holds four
+       request credits for each slice after ``rst_n`` and sends a request
+       only with a credit. ``crd_req`` pulses once for each request that the
+       slice takes out of its input queue.
    * - ``ret_``
      - 521
      - Speculative returns (entry, ``ret_miss``, line). The top holds two
-       fill credits for each slice, one for each line of the fill buffer, and
-       forwards a return, line or miss, only with a credit. ``crd_fill``
-       pulses when a fill buffer line is free again.
+       fill credits for each slice after ``rst_n``, one for each line of the
+       fill buffer, and forwards a return, line or miss, only with a credit.
+       ``crd_fill`` pulses when a fill buffer line is free again.
    * - ``gat_``
      - 530
      - Lines to the gather bus (tag, line) under valid/ready.
    * - ``bq_``
      - 79
      - Backend requests into the slice's four slots at the arbiter. The
-       slice holds one credit for each slot. A request carries its kind,
-       ``bq_urgent`` for demand priority, ``bq_id`` (the entry, or the host
-       tag of a demand read) and the key. ``bq_promote`` with its entry
-       raises a request that is already queued to demand priority. Each
-       request leaves its slot with one ``bq_ack``, which gives the entry,
-       issued or withdrawn (``bq_ack_issued``) and speculative or demand
-       (``bq_ack_spec``), and returns the slot's credit.
+       slice holds one credit for each slot after ``rst_n``. A request
+       carries ``bq_kind`` (the op of ``breq_req``), ``bq_urgent``,
+       ``bq_id`` and the key. ``bq_id`` holds the entry in bits 5:0 for a
+       lookup or prefetch and the host tag for a demand read. ``bq_urgent``
+       is set on a demand read and on a lookup or prefetch of an entry that
+       a read waits for. ``bq_promote`` with its entry raises a request that
+       is already queued to demand priority. Each request leaves its slot
+       with one ``bq_ack``, which gives the entry (``bq_ack_entry``, unused
+       on a demand acknowledgement), issued or withdrawn (``bq_ack_issued``)
+       and speculative or demand (``bq_ack_spec``), and returns the slot's
+       credit.
    * - ``cfg_``
      - 10
      - ``cfg_throttle`` (level), ``cfg_age_tick`` (one cycle in 16) and
@@ -396,8 +406,9 @@ Clocks, resets and modes
      - ``shift``
 
 No clock is asynchronous to another. The DDR5-6400 cache controller runs at
-a quarter of the core rate from the same source, so the return bus crosses
-no domain.
+1:4 of the DRAM's 3,200 MHz clock, which is the core clock's 800 MHz, from
+the same source. The return bus therefore crosses no domain, and the block
+takes one return a core cycle.
 
 Control clock
 ~~~~~~~~~~~~~
