@@ -64,14 +64,14 @@
       "+test=mixed +seed=1",
       "+test=hits",
       "+test=throttle",
-      "+test=aging",
-      "+test=invalidate",
-      "+test=cancel",
+      "+test=aging +then=age_limit_max",
+      "+test=invalidate +then=second_return",
+      "+test=cancel +then=free_at_once",
       "+test=stride",
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=backlog",
-      "+test=demand",
+      "+test=demand +then=urgent_order",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

@@ -22,7 +22,7 @@ this order:
        counters and the checks on backend requests and DRS lines
    * - ``tb/srf_tb.sv``
      - the top module ``srf_tb``: clock, resets, port drivers, the AXI4-Lite
-       master, the protocol watch and the twelve runs
+       master, the protocol watch and the sixteen tests
 
 The design stands once as ``dut``. The bench overrides no parameter, reaches
 into no instance of the design, uses no DPI and writes no file. It builds with
@@ -91,6 +91,10 @@ window, a return that crosses an invalidate, make the outcome possible only.
 Under backpressure a request can wait in a slice for any time, so runs with
 random backpressure set the model's loose mode, in which every outcome that
 depends on time is only possible.
+
+A hint is dropped as full only when every entry of its slice still holds its
+slot. An entry freed by an invalidate or by the end of its last read no longer
+counts, even before the model's periodic sweep removes it.
 
 When the counters are read at a quiet point every counter must lie within its
 bounds, the four hint counters must add up to the hints accepted and the three
@@ -173,14 +177,20 @@ buffers again from R+6. A lookup miss returns random data with ``bret_miss``
 high, and prefetches and demand reads always return the line. A test can hold
 speculative or demand returns and release them at a chosen cycle, which places
 a fill at an exact edge. It can also offer returns that match no request: for a
-free entry, for an unused demand index, and for a staged entry with no request
-outstanding, with or without ``bret_miss``.
+free entry, for an unused demand index, for a staged entry with no request
+outstanding, and a second return for an entry or a demand index one or two
+cycles after its first, each with or without ``bret_miss``. Credits can be held
+back and then granted one at a time.
 
 Runs
 ----
 
-Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. Every run starts with a joint reset, checks the register
+Each test is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. ``+then=NAME`` runs a second test in the same simulation, after
+a control reset and a core reset and with a new backend and reference model, so
+that it starts as from power-up. The sign-off allows twelve runs, so the last
+four tests of the table run behind ``aging``, ``invalidate``, ``cancel`` and
+``demand``. Every test starts from a reset, checks the register
 defaults, the zero counters and ``STATUS`` once the credits have arrived, and
 ends by draining all traffic and checking the counters and ``STATUS`` again. A
 run also fails if it has not ended after 200,000 cycles.
@@ -293,6 +303,42 @@ run also fails if it has not ended after 200,000 cycles.
    * - ``workload``
      - The sustained workload and its figures, below.
      - DR-3, DR-5, DR-6
+   * - ``age_limit_max``
+     - AGE_LIMIT of 254, then 255. Two staged lines in each slice, one read
+       16 cycles before its age-out window opens (a hit) and one read just
+       after the window closes (a demand read, counted in ``AGE_CANCEL``). At
+       255 slice 0 is also filled with 64 staged lines, and once every window
+       has closed a hint of one of them and 63 new hints allocate and a 65th
+       is dropped as full.
+     - Aging
+   * - ``free_at_once``
+     - A MemInv or MemInvNT of a staged line and a hint of the same line at
+       the next edge, in every slice, where the hint must allocate and send a
+       lookup. Then two full slices (0 and 6) of staged lines, each given an
+       invalidate (both opcodes) followed by two hints of new lines, and a read
+       followed by three, all at consecutive edges. The first hint after an
+       invalidate and the second after a read allocate, and the others are
+       dropped as full. Then both slices are emptied by a throttle and, filled
+       again, by an age-out at AGE_LIMIT of 32, and each time take 64 hints
+       (one of an old line) and drop a 65th.
+     - Cancel, Races
+   * - ``second_return``
+     - A lookup's return taken at edge e and a second return with its ID at
+       e+1 or e+2, with other data or with ``bret_miss``, in every slice. The
+       second is dropped and counted, no prefetch is sent and a later read gets
+       the staged line. The same after a lookup miss (the prefetch follows), and
+       for a demand read, whose line leaves on DRS once.
+     - Races
+   * - ``urgent_order``
+     - With 255 credits, hints of lines A, B and C of one slice and a read at
+       consecutive edges, of a line with no entry or of C, in every slice. The
+       demand read or promoted lookup must be sent before B, which waits for the
+       four-cycle spacing. Then with no credits and a floor of 0, slices 0 to 3
+       each queue two lookups and a demand read (then three lookups and a read
+       that promotes the third), and credits are granted one at a time. The
+       first four requests sent must be the demand reads (the promoted
+       lookups).
+     - Units (backend arbiter), Throttle
 
 The reset-rule assertion of case (d) acts in every run, at the power-up release
 and at every control reset.
@@ -429,12 +475,25 @@ Where :doc:`interface` leaves room, the bench applies these rules.
    * - entries of a slice
      - Every slice holds exactly 64 entries. After a quiet point with no entry
        left, 64 hints to one slice allocate and the 65th is dropped as full.
+   * - end of a lone hit
+     - A hit with no other read, fill or outstanding request in its slice and
+       ``drs_ready`` high reads its beats at E3 and E4. Its entry still holds
+       its slot for a hint taken one cycle after the read and is free for one
+       taken two cycles after it.
+   * - urgent request behind a lookup
+     - A demand read or a promotion reaches the arbiter by the read's M2S edge
+       plus the latency of a lone demand read of its slice, measured in the
+       same run. A lookup of its slice sent at or after that edge must not go
+       before it.
+   * - freed at once after an age-out or a throttle
+     - The cycle of such a cancel is not seen at the ports, so the bench only
+       requires the entry to be free once the age-out window has closed or the
+       throttle has ended.
 
 Results
 -------
 
-With the current RTL every run passes in Verilator. The full-slice,
-withdrawal and full-table parts have not yet been run in the four-state
+With the current RTL every run passes in Verilator and in the four-state
 simulator. Run times are for the Verilator build, on one thread.
 
 .. list-table::
@@ -445,46 +504,46 @@ simulator. Run times are for the Verilator build, on one thread.
      - Time (s)
      - Figures and notes
    * - ``mixed``
-     - 0.9
+     - 0.6
      - 3 throttle changes, up to 40 buffers used
    * - ``hits``
-     - 0.6
-     - worst hit 11 cycles over 66 staged hits (36 at 8, 29 at 9)
+     - 0.4
+     - worst hit 11 cycles over 66 staged hits (37 at 8, 27 at 9)
    * - ``throttle``
-     - 1.1
-     - 24 throttle changes under load
-   * - ``aging``
      - 0.9
+     - 22 throttle changes under load
+   * - ``aging``, then ``age_limit_max``
+     - 1.7
      -
-   * - ``invalidate``
-     - 0.5
+   * - ``invalidate``, then ``second_return``
+     - 0.8
      -
-   * - ``cancel``
-     - 1.1
+   * - ``cancel``, then ``free_at_once``
+     - 1.6
      -
    * - ``stride``
-     - 1.1
-     - ``return_lines_per_cycle`` 0.808, other returns waited at most 1 cycle
+     - 0.9
+     - ``return_lines_per_cycle`` 0.820, no other return waited
    * - ``core_reset``
-     - 0.5
+     - 0.3
      -
    * - ``ctl_reset``
-     - 0.6
+     - 0.4
      -
    * - ``backlog``
      - 0.3
      - 366 fills and 373 hits in 1,500 cycles, ``bret_ready`` never low
-   * - ``demand``
-     - 0.5
+   * - ``demand``, then ``urgent_order``
+     - 1.1
      - 1.000 lines per cycle, 102 demand reads in flight, 42 lookups issued
-       while the table was full
+       while the table was full. Lone demand reads are sent 7 cycles after the
+       read, and the order was checked in all 16 cases.
    * - ``workload``
-     - 0.9
-     - ``hit_latency_cycles`` 11.000, ``drs_lines_per_cycle`` 1.000,
+     - 1.3
+     - ``hit_latency_cycles`` 10.000, ``drs_lines_per_cycle`` 1.000,
        ``m2s_requests_per_cycle`` 1.000, ``slice_fill_hit_cycles`` 4.000
 
-All twelve runs take about 9 seconds together, measured by the sign-off's
-bench check on a loaded machine. The line map run passes in the four-state
+All twelve runs take about 10 seconds together on one thread. The line map run passes in the four-state
 simulator in 1,461 cycles and about 1 second, with all 512 entries checked. The counter wrap at 0xFFFF_FFFF is not
 checked, because no run can reach it and a write only clears a counter.
 

@@ -14,6 +14,7 @@ package srf_backend_pkg;
     longint     arrival;
     longint     due;
     longint     offered;
+    longint     taken = -1;
     bit         held;
     bit         bogus;
   endclass
@@ -111,7 +112,7 @@ package srf_backend_pkg;
     endfunction
 
     // returns for IDs that have no request, to test that they are dropped
-    function void inject(bit [9:0] id, bit miss);
+    function srf_be_request inject(bit [9:0] id, bit miss);
       srf_be_request r = new;
       r.id    = id;
       r.op    = id[9] ? BE_DEMAND : BE_LOOKUP;
@@ -119,6 +120,7 @@ package srf_backend_pkg;
       r.data  = junk_line();
       r.bogus = 1;
       injected.push_back(r);
+      return r;
     endfunction
 
     function void release_line(line_t addr, longint at);

@@ -46,6 +46,9 @@ package srf_model_pkg;
     bit      bounded;          // cancel and drop counts of this allocation allowed for
     int      drop_return;      // 0 no, 1 sure, 2 maybe: next return is discarded
     longint  cancel_at = NEVER;
+    // the slot is held through slot_held and free from slot_free on
+    longint  slot_held = -1;
+    longint  slot_free = NEVER;
     srf_read waiting[$];
 
     function int live_at(longint t);
@@ -100,6 +103,7 @@ package srf_model_pkg;
 
     bit loose;
     longint last_spec[8] = '{default: -100};
+    longint last_return[8] = '{default: -100};
     bit lo_frozen;
     bit sums_valid = 1;
     int thr_changes;
@@ -385,6 +389,24 @@ package srf_model_pkg;
       return n;
     endfunction
 
+    // whether the entry still takes a slot from a hint at t
+    function int holds_slot(srf_entry e, longint t);
+      if (!e.sure) return 2;
+      if (t >= e.slot_free) return 0;
+      if (t <= e.slot_held) return 1;
+      return exists(e, t);
+    endfunction
+
+    // No fill, read or stalled DRS port that can delay a read of the slice accepted now
+    function bit slice_quiet(int slice, srf_read self, longint now);
+      if (loose || now - last_ready_low <= SETTLE || now - last_return[slice] <= SETTLE) return 0;
+      foreach (reads[t])
+        if (reads[t] != self && slice_of(reads[t].addr) == slice && reads[t].kind != K_DEMAND) return 0;
+      foreach (entries[a])
+        if (slice_of(a) == slice && (entries[a].spec_out || !entries[a].sure)) return 0;
+      return 1;
+    endfunction
+
     // live after aging is taken into account
     function int live(srf_entry e, longint t);
       int l = e.live_at(t);
@@ -464,11 +486,19 @@ package srf_model_pkg;
       recent_outcome.delete();
     endfunction
 
-    function bit slice_full_state(int slice, output int state);
-      int n = occupancy(slice);
+    // entries that are already free do not count, even before a sweep removes them
+    function bit slice_full_state(int slice, longint now, output int state);
+      int held = 0, maybe = 0;
+      foreach (entries[a])
+        if (slice_of(a) == slice)
+          case (holds_slot(entries[a], now))
+            1: held++;
+            2: maybe++;
+            default: ;
+          endcase
       if (loose) state = 2;
-      else if (n + 1 <= entries_lo) state = 0;
-      else if (n >= entries_hi) state = 1;
+      else if (held + maybe + 1 <= entries_lo) state = 0;
+      else if (held >= entries_hi) state = 1;
       else state = 2;
       return 1;
     endfunction
@@ -501,7 +531,7 @@ package srf_model_pkg;
         entries.delete(addr);
       end
       t = thr_at(now);
-      void'(slice_full_state(slice_of(addr), full));
+      void'(slice_full_state(slice_of(addr), now, full));
       if (t == 1) begin
         sure_count(C_HINT_DROP_THROTTLE);
         remember(null, addr, now, C_HINT_DROP_THROTTLE);
@@ -570,7 +600,15 @@ package srf_model_pkg;
         // a read behind another one may find the entry freed once the line lands
         else r.kind = e.waiting.size() == 0 ? K_WAIT_HIT : K_WAIT_ANY;
         // the entry may be freed once this read is served
-        if (e.waiting.size() == 0 && e.fill >= 0) e.kill_exist(now + 1, NEVER);
+        if (e.waiting.size() == 0 && e.fill >= 0) begin
+          e.kill_exist(now + 1, NEVER);
+          // A lone hit reads its two beats at E3 and E4, so the slot is free for a
+          // hint taken two cycles after the read.
+          if (r.kind == K_STAGED && slice_quiet(slice_of(addr), r, now)) begin
+            e.slot_held = now + 1;
+            e.slot_free = now + 2;
+          end
+        end
       end
       else begin
         r.kind = K_ANY;
@@ -682,6 +720,7 @@ package srf_model_pkg;
 
     function void backend_return(bit [1:0] op, bit [9:0] id, bit miss, bit bogus, longint now);
       srf_entry e;
+      if (!id[9]) last_return[id[8:6]] = now;
       if (bogus) begin
         sure_count(C_RETURN_DROP);
         return;

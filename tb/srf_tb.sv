@@ -168,38 +168,20 @@ module srf_tb;
   int     demand_in_use;
   int     demand_in_use_max;
 
+  // backend requests in the order sent
+  srf_be_request requests_sent[$];
+
   // lines written into the staging buffer, oldest first
   bit     track_fills;
   line_t  filled_addr[$];
   longint filled_time[$];
 
-  initial begin
-    mem   = new;
-    be    = new(mem);
-    model = new(mem);
-    now = 0;
-    finished = 0;
+  // traffic controls and statistics as at the start of a run
+  function automatic void clear_statistics();
     m2s_gap_pct = 0;
     drs_ready_pct = 100;
     noise = 0;
     m2s_hold = 0;
-    next_tag = 1;
-    core_reset_left = 12;
-    ctl_reset_left = -1;
-    core_prev = 0;
-    ctl_prev = 0;
-    phase_prev = 0;
-    phase_checked = 0;
-    joint_reset = 0;
-    edge_r = -1;
-    first_r = -1;
-    reset_low_edge = 0;
-    edge_c = -1;
-    ctl_low_edges = 0;
-    core_up = 0;
-    drs_pending = 0;
-    last_drs = 0;
-    last_accept = 0;
     m2s_accepts = 0;
     m2s_first_accept = -1;
     drs_lines = 0;
@@ -217,8 +199,37 @@ module srf_tb;
     spec_while_full = 0;
     demand_in_use = 0;
     demand_in_use_max = 0;
-    max_cycles = 200000;
     track_fills = 0;
+    filled_addr.delete();
+    filled_time.delete();
+    requests_sent.delete();
+  endfunction
+
+  initial begin
+    mem   = new;
+    be    = new(mem);
+    model = new(mem);
+    now = 0;
+    finished = 0;
+    next_tag = 1;
+    core_reset_left = 12;
+    ctl_reset_left = -1;
+    core_prev = 0;
+    ctl_prev = 0;
+    phase_prev = 0;
+    phase_checked = 0;
+    joint_reset = 0;
+    edge_r = -1;
+    first_r = -1;
+    reset_low_edge = 0;
+    edge_c = -1;
+    ctl_low_edges = 0;
+    core_up = 0;
+    drs_pending = 0;
+    last_drs = 0;
+    last_accept = 0;
+    clear_statistics();
+    max_cycles = 200000;
     errors = 0;
     cycle = 0;
   end
@@ -349,7 +360,7 @@ module srf_tb;
     end
     if (trace_slice == 8 || trace_slice == int'(addr[2:0]))
       $display("TRACE %0d breq op %0d id 0x%03x line 0x%012x", now, op, id, addr);
-    void'(be.take(op, id, addr, now));
+    requests_sent.push_back(be.take(op, id, addr, now));
     model.backend_request(op, id, addr, now);
     if (op == BE_DEMAND) begin
       demand_requests++;
@@ -369,6 +380,7 @@ module srf_tb;
     if (bret_valid && bret_ready === 1'b1) begin
       r = bret_cur;
       bret_cur = null;
+      r.taken = now;
       if (trace_slice == 8 || trace_slice == int'(r.addr[2:0]) || r.bogus)
         $display("TRACE %0d bret id 0x%03x miss %0d bogus %0d line 0x%012x", now, r.id, r.miss, r.bogus, r.addr);
       be.returned(r);
@@ -397,6 +409,7 @@ module srf_tb;
     if (!(m2s_valid && m2s_ready === 1'b1)) return;
     it = m2s_cur;
     m2s_cur = null;
+    it.accepted = now;
     m2s_accepts++;
     if (m2s_first_accept < 0) m2s_first_accept = now;
     last_accept = now;
@@ -1448,15 +1461,15 @@ module srf_tb;
 
     // returns that match no request: a free entry, an unused demand index, a staged entry
     if (model.occupancy(3) != 0) fail("slice 3 still has entries before the dropped returns");
-    be.inject({1'b0, 3'd3, 6'd5}, 0);
-    be.inject(10'h200 | 10'd17, 0);
+    void'(be.inject({1'b0, 3'd3, 6'd5}, 0));
+    void'(be.inject(10'h200 | 10'd17, 0));
     lines.delete();
     lines.push_back(fresh(4));
     lines.push_back(fresh(5, 1));
     stage(lines);
     foreach (lines[i]) begin
       id = model.entries[lines[i]].id;
-      be.inject(10'(id), i[0]);
+      void'(be.inject(10'(id), i[0]));
     end
     wait_idle("dropped returns");
     foreach (lines[i]) void'(read(lines[i], 1));
@@ -1801,7 +1814,7 @@ module srf_tb;
       void'(read(fresh(s)));
       unhandled(fresh(s));
     end
-    be.inject(10'h3FF, 0);
+    void'(be.inject(10'h3FF, 0));
     wait_idle("counter traffic");
     check_counters("counter traffic");
     for (int c = 0; c < NUM_COUNTERS; c++) begin
@@ -2125,16 +2138,438 @@ module srf_tb;
     if (pair_cycles > 4.0) note("slice_fill_hit_cycles misses its target of 4");
   endtask
 
+  // one of two words, as a string of its own length
+  function automatic string either(bit which, string if_set, string if_clear);
+    return which ? if_set : if_clear;
+  endfunction
+
+  // backend requests for a line sent after a cycle
+  function automatic int requests_for(line_t addr, longint after);
+    int n = 0;
+    foreach (requests_sent[i])
+      if (requests_sent[i].addr == addr && requests_sent[i].arrival > after) n++;
+    return n;
+  endfunction
+
+  function automatic srf_be_request first_request(line_t addr, longint after);
+    foreach (requests_sent[i])
+      if (requests_sent[i].addr == addr && requests_sent[i].arrival > after) return requests_sent[i];
+    return null;
+  endfunction
+
+  // M2S requests taken at consecutive edges, as the case needs
+  function automatic void expect_back_to_back(srf_m2s_item items[$], string where);
+    for (int i = 1; i < items.size(); i++)
+      if (items[i].accepted != items[0].accepted + i) begin
+        fail($sformatf("%s: bench took request %0d at edge %0d, %0d after the first, %0d planned", where,
+                       i, items[i].accepted, items[i].accepted - items[0].accepted, i));
+        return;
+      end
+  endfunction
+
+  function automatic void expect_lookup(line_t addr, longint after, bit sent, string where);
+    int n = requests_for(addr, after);
+    if (sent && n == 0) fail($sformatf("%s: no lookup sent for line 0x%012x", where, addr));
+    if (!sent && n != 0) fail($sformatf("%s: %0d requests sent for line 0x%012x, none expected", where, n, addr));
+  endfunction
+
+  // run 13: the largest age limits
+
+  task automatic test_age_limit_max();
+    line_t early[$], late[$], full[$], lines[$];
+    longint early_at[$], late_at[$];
+    longint last;
+    start(16, 32, 0);
+    clear_counters();
+
+    // limits of 254 and 255: two lines in every slice, and at 255 slice 0 filled instead
+    for (int age_value = 254; age_value <= 255; age_value++) begin
+      configure(16, 32, age_value);
+      step(2 * SETTLE);
+      clear_counters();
+      early.delete();
+      late.delete();
+      full.delete();
+      model.entries_lo = 64;
+      if (age_value == 255)
+        for (int j = 0; j < 64; j++) begin
+          full.push_back(fresh(0));
+          hint(full[$]);
+        end
+      for (int s = age_value == 255 ? 1 : 0; s < 8; s++) begin
+        early.push_back(fresh(s, s[0]));
+        late.push_back(fresh(s, s[1]));
+        hint(early[$]);
+        hint(late[$]);
+      end
+      wait_idle("lines staged at the largest limits");
+      early_at.delete();
+      late_at.delete();
+      foreach (early[i]) early_at.push_back(model.entries[early[i]].age_lo - SETTLE);
+      foreach (late[i]) late_at.push_back(model.entries[late[i]].age_hi + 1);
+      last = 0;
+      foreach (full[j])
+        if (model.entries[full[j]].age_hi > last) last = model.entries[full[j]].age_hi;
+
+      // a read before the window opens hits, a read after it closes is a demand read
+      foreach (early[i]) begin
+        wait_until(early_at[i]);
+        void'(read(early[i], 1));
+      end
+      foreach (late[i]) begin
+        wait_until(late_at[i]);
+        void'(read(late[i]));
+      end
+
+      // every entry of the full slice has aged out, so it takes 64 hints again
+      if (full.size() > 0) begin
+        wait_until(last + 2 * SETTLE);
+        lines.delete();
+        lines.push_back(full[0]);
+        for (int j = 1; j < 64; j++) lines.push_back(fresh(0));
+        foreach (lines[j]) hint(lines[j]);
+        hint(fresh(0));
+        wait_idle("full slice after the age-out");
+        foreach (lines[j]) void'(read(lines[j]));
+      end
+      wait_idle($sformatf("age limit %0d", age_value));
+      model.entries_lo = 48;
+      expect_exact($sformatf("age limit %0d", age_value));
+      check_counters($sformatf("age limit %0d", age_value));
+    end
+    configure(16, 32, 0);
+    finish_checks("largest age limits");
+  endtask
+
+  // run 14: an entry freed by a cancel or a read takes the next hint
+
+  // Each step is a request sequence taken at consecutive edges in a full slice.
+  task automatic full_slice_step(bit [3:0] opcode, line_t target, int hints, int allocating,
+                                 int slice, string where);
+    srf_m2s_item items[$];
+    line_t added[$];
+    longint t0 = now;
+    items.push_back(request(opcode, target));
+    for (int k = 0; k < hints; k++) begin
+      added.push_back(fresh(slice));
+      items.push_back(request(OP_MEMSPECRD, added[$]));
+    end
+    wait_idle(where);
+    expect_back_to_back(items, where);
+    foreach (added[k]) expect_lookup(added[k], t0, k == allocating, $sformatf("%s, hint %0d", where, k + 1));
+  endtask
+
+  task automatic fill_slices(int slices[$], output line_t lines[$]);
+    lines.delete();
+    for (int j = 0; j < 64; j++)
+      foreach (slices[i]) begin
+        lines.push_back(fresh(slices[i], j % 4 == 3));
+        hint(lines[$]);
+      end
+    wait_idle("full slices staged");
+  endtask
+
+  // After a throttle or an age-out has freed every entry, a hint of an old line and
+  // 63 new ones allocate, and one more is dropped as full.
+  task automatic refill_slices(int slices[$], line_t old[$], string where, output line_t lines[$]);
+    longint t0 = now;
+    foreach (slices[i]) begin
+      foreach (old[j])
+        if (slice_of(old[j]) == slices[i]) begin
+          lines.push_back(old[j]);
+          break;
+        end
+      for (int j = 1; j < 65; j++) lines.push_back(fresh(slices[i]));
+    end
+    foreach (lines[j]) begin
+      hint(lines[j]);
+      while (m2s_q.size() > 4) step(1);
+    end
+    wait_idle(where);
+    foreach (lines[j]) expect_lookup(lines[j], t0, j % 65 != 64, where);
+  endtask
+
+  task automatic test_free_at_once();
+    line_t lines[$], full[$];
+    srf_m2s_item pair[$];
+    longint t0, last;
+    int slices[$] = '{0, 6};
+    start(16, 32, 0);
+    clear_counters();
+
+    // an invalidate of a staged line, and a hint of that line in the next cycle
+    for (int s = 0; s < 8; s++) lines.push_back(fresh(s, s[1]));
+    stage(lines);
+    t0 = now;
+    foreach (lines[i]) begin
+      pair.delete();
+      pair.push_back(request(i[0] ? OP_MEMINVNT : OP_MEMINV, lines[i]));
+      pair.push_back(request(OP_MEMSPECRD, lines[i]));
+      wait_idle("invalidate, then hint");
+      expect_back_to_back(pair, "invalidate, then hint");
+      expect_lookup(lines[i], t0, 1, "hint in the cycle after an invalidate");
+    end
+    foreach (lines[i]) void'(read(lines[i], 1));
+    wait_idle("reads of lines hinted again");
+    expect_exact("invalidate, then hint");
+    check_counters("invalidate, then hint");
+
+    // full slices: a cancel or the end of a read frees one entry for the next hint
+    model.entries_lo = 64;
+    fill_slices(slices, full);
+    // the first three lines of each slice, which fill_slices interleaves
+    foreach (slices[i]) begin
+      full_slice_step(OP_MEMINV, full[i], 2, 0, slices[i], "MemInv in a full slice");
+      full_slice_step(OP_MEMINVNT, full[i + 2], 2, 0, slices[i], "MemInvNT in a full slice");
+      full_slice_step(OP_MEMRD, full[i + 4], 3, 1, slices[i], "read in a full slice");
+    end
+    expect_exact("full slices");
+    check_counters("full slices");
+
+    // The throttle cancels every staged entry with no read waiting. An outstanding
+    // demand read throttles the block when the floor equals the buffers.
+    configure(128, 128, 0);
+    step(2 * SETTLE);
+    be.hold_demand = 1;
+    void'(read(fresh(3)));
+    step(4 * 64 + 2 * SETTLE);
+    be.hold_demand = 0;
+    be.release_all(now);
+    wait_idle("throttle of full slices");
+    configure(16, 32, 0);
+    step(2 * SETTLE);
+    refill_slices(slices, full, "hints after the throttle", lines);
+    invalidate_lines(lines);
+    expect_exact("throttle of full slices");
+    check_counters("throttle of full slices");
+
+    // every entry of the full slices ages out
+    configure(16, 32, 32);
+    step(2 * SETTLE);
+    fill_slices(slices, full);
+    last = 0;
+    foreach (full[j])
+      if (model.entries[full[j]].age_hi > last) last = model.entries[full[j]].age_hi;
+    wait_until(last + 2 * SETTLE);
+    configure(16, 32, 0);
+    step(2 * SETTLE);
+    refill_slices(slices, full, "hints after the age-out", lines);
+    invalidate_lines(lines);
+    model.entries_lo = 48;
+    expect_exact("age-out of full slices");
+    finish_checks("free at once");
+  endtask
+
+  // run 15: a second return for an entry right after its return
+
+  // The lookup's return is taken at edge e and a second return with the same ID at
+  // e + gap, with other data or with bret_miss. The first return may also be a miss.
+  task automatic second_return_case(int slice, int gap, bit second_miss, bit first_miss);
+    line_t addr = fresh(slice, first_miss);
+    srf_be_request first, second;
+    longint t0 = now;
+    longint at;
+    string where = $sformatf("slice %0d, %s, then %s %0d cycles later", slice,
+                             either(first_miss, "lookup miss", "line"), either(second_miss, "a miss", "other data"), gap);
+    be.hold_spec = 1;
+    hint(addr);
+    wait_issued(addr);
+    first = first_request(addr, t0);
+    step(2 * SETTLE);
+    be.hold_spec = 0;
+    at = now + 2;
+    be.release_line(addr, at);
+    wait_until(at + gap - 1);
+    second = be.inject(first.id, second_miss);
+    wait_idle(where);
+    if (first.taken < 0 || second.taken - first.taken != gap)
+      fail($sformatf("%s: bench took the second return %0d cycles after the first", where,
+                     second.taken - first.taken));
+    if (requests_for(addr, t0) != 1 + first_miss)
+      fail($sformatf("%s: %0d backend requests for the line, %0d expected", where, requests_for(addr, t0),
+                     1 + first_miss));
+    void'(read(addr, 1));
+    wait_idle(where);
+  endtask
+
+  // the same for a demand read, whose line must leave on DRS once
+  task automatic second_demand_return(int slice, int gap, bit second_miss);
+    line_t addr = fresh(slice);
+    srf_be_request first, second;
+    longint t0 = now;
+    longint at;
+    string where = $sformatf("demand read of slice %0d, then %s %0d cycles later", slice,
+                             either(second_miss, "a miss", "other data"), gap);
+    be.hold_demand = 1;
+    void'(read(addr));
+    while (requests_for(addr, t0) == 0) step(1);
+    first = first_request(addr, t0);
+    wait_until(first.due);
+    be.hold_demand = 0;
+    at = now + 2;
+    be.release_line(addr, at);
+    wait_until(at + gap - 1);
+    second = be.inject(first.id, second_miss);
+    wait_idle(where);
+    if (first.taken < 0 || second.taken - first.taken != gap)
+      fail($sformatf("%s: bench took the second return %0d cycles after the first", where,
+                     second.taken - first.taken));
+  endtask
+
+  task automatic test_second_return();
+    start(16, 32, 0);
+    clear_counters();
+    for (int i = 0; i < 8; i++) second_return_case(i, 1 + i[0], i[1], 0);
+    for (int i = 0; i < 4; i++) second_return_case(5 * i[0], 1 + i[1], 0, 1);
+    for (int i = 0; i < 4; i++) second_demand_return(3 * i % 8, 1 + i[0], i[1]);
+    expect_exact("second returns");
+    finish_checks("second returns");
+  endtask
+
+  // run 16: demand and promoted requests ahead of queued lookups
+
+  // Lookups of lines A, B and C of one slice are queued, and a read of D (no entry) or
+  // of C follows. B waits for the slice's four-cycle spacing after A. The urgent request
+  // reaches the arbiter by the read's edge plus the lone demand latency, so once B is
+  // sent at or after that edge the urgent request must already have gone.
+  int urgent_checked;
+
+  task automatic urgent_behind(int slice, bit promote, int latency);
+    line_t a = fresh(slice), b = fresh(slice), c = fresh(slice), d = fresh(slice);
+    srf_m2s_item items[$];
+    srf_be_request sent_b, sent_urgent;
+    longint t0 = now;
+    string where = $sformatf("slice %0d, %s", slice, either(promote, "promoted lookup", "demand read"));
+    items.push_back(request(OP_MEMSPECRD, a));
+    items.push_back(request(OP_MEMSPECRD, b));
+    items.push_back(request(OP_MEMSPECRD, c));
+    items.push_back(read(promote ? c : d));
+    wait_idle(where);
+    expect_back_to_back(items, where);
+    sent_b = first_request(b, t0);
+    sent_urgent = first_request(promote ? c : d, t0);
+    if (sent_b == null || sent_urgent == null) begin
+      fail($sformatf("%s: a request was not sent", where));
+      return;
+    end
+    if (sent_b.arrival < items[3].accepted + latency) return;
+    urgent_checked++;
+    if (sent_urgent.arrival > sent_b.arrival)
+      fail($sformatf("%s: read taken at %0d, its request sent at %0d after the lookup of B at %0d",
+                     where, items[3].accepted, sent_urgent.arrival, sent_b.arrival));
+  endtask
+
+  function automatic bit listed(line_t addr, line_t lines[$]);
+    foreach (lines[i]) if (lines[i] == addr) return 1;
+    return 0;
+  endfunction
+
+  // Credits are granted one at a time once every request waits in its slots.
+  task automatic grant_each(int count, output srf_be_request order[$]);
+    int sent_before, n;
+    for (int i = 0; i < count; i++) begin
+      sent_before = requests_sent.size();
+      be.hold_credits = 0;
+      step(1);
+      be.hold_credits = 1;
+      n = 0;
+      while (requests_sent.size() == sent_before && n < 60) begin
+        step(1);
+        n++;
+      end
+      if (requests_sent.size() == sent_before) begin
+        fail($sformatf("no backend request in 60 cycles after credit %0d", i + 1));
+        return;
+      end
+      order.push_back(requests_sent[$]);
+      step(4);
+    end
+  endtask
+
+  task automatic test_urgent_order();
+    line_t addr, urgent[$];
+    srf_m2s_item it;
+    srf_be_request order[$];
+    int latency[8];
+    string ops;
+    be.nbuf = 255;
+    start(16, 32, 0);
+    clear_counters();
+
+    // credits to spare
+    for (int s = 0; s < 8; s++) begin
+      addr = fresh(s);
+      it = read(addr);
+      wait_idle("lone demand read");
+      latency[s] = int'(first_request(addr, it.accepted).arrival - it.accepted);
+    end
+    urgent_checked = 0;
+    for (int s = 0; s < 8; s++) begin
+      urgent_behind((s + 4) % 8, 0, latency[(s + 4) % 8]);
+      urgent_behind((s + 4) % 8, 1, latency[(s + 4) % 8]);
+    end
+    if (urgent_checked == 0) fail("no lookup of B was sent after the read could reach the arbiter");
+    $display("NOTE lone demand reads sent %0d cycles after the read, order checked in %0d of 16 cases",
+             latency[4], urgent_checked);
+    expect_exact("urgent order with credits");
+    check_counters("urgent order with credits");
+
+    // No credits and a floor of 0: slices 0 to 3 each queue two lookups and a demand read
+    configure(0, 0, 0);
+    be.hold_credits = 1;
+    core_reset(20);
+    while (!core_up) step(1);
+    step(2 * SETTLE);
+    clear_counters();
+    for (int s = 0; s < 4; s++) begin
+      hint(fresh(s));
+      hint(fresh(s));
+      urgent.push_back(fresh(s));
+      void'(read(urgent[$]));
+    end
+    step(4 * SETTLE);
+    grant_each(12, order);
+    for (int i = 0; i < order.size(); i++) begin
+      ops = {ops, $sformatf(" %0d", order[i].op)};
+      if (i < 4 && (order[i].op != BE_DEMAND || !listed(order[i].addr, urgent)))
+        fail($sformatf("scarce credits: request %0d is op %0d for line 0x%012x, a demand read expected",
+                       i + 1, order[i].op, order[i].addr));
+    end
+    $display("NOTE scarce credits, demand reads queued: ops%s", ops);
+
+    // the same with three lookups in each slice and a read that promotes the third
+    urgent.delete();
+    order.delete();
+    ops = "";
+    if (be.fe_credits != 0) fail($sformatf("bench: %0d credits left before the promotions", be.fe_credits));
+    for (int s = 0; s < 4; s++) begin
+      hint(fresh(s));
+      hint(fresh(s));
+      urgent.push_back(fresh(s));
+      hint(urgent[$]);
+      void'(read(urgent[$]));
+    end
+    step(4 * SETTLE);
+    grant_each(12, order);
+    for (int i = 0; i < order.size(); i++) begin
+      ops = {ops, $sformatf(" %0d", listed(order[i].addr, urgent))};
+      if (i < 4 && !listed(order[i].addr, urgent))
+        fail($sformatf("scarce credits: request %0d is for line 0x%012x, a promoted lookup expected",
+                       i + 1, order[i].addr));
+    end
+    $display("NOTE scarce credits, promoted lookups (1) among queued ones (0):%s", ops);
+    be.hold_credits = 0;
+    while (be.to_grant > 0) step(1);
+    wait_idle("scarce credits");
+    expect_exact("scarce credits");
+    configure(16, 32, 0);
+    finish_checks("urgent order");
+  endtask
 
   // run selection
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("trace=%d", trace_slice)) trace_slice = -1;
-    rng_seed(seed);
-    $display("NOTE run %s, seed %0d", test_name, seed);
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "mixed":       test_mixed();
       "hits":        test_hits();
       "throttle":    test_throttle();
@@ -2147,8 +2582,40 @@ module srf_tb;
       "backlog":     test_backlog();
       "demand":      test_demand();
       "workload":    test_workload();
-      default:       fail($sformatf("no test named %s", test_name));
+      "age_limit_max": test_age_limit_max();
+      "free_at_once": test_free_at_once();
+      "second_return": test_second_return();
+      "urgent_order": test_urgent_order();
+      default:       fail($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  // A second test follows after a control reset and a core reset, with a new
+  // backend and model, so that it starts as from power-up.
+  task automatic restart();
+    axi_ready_delay = 0;
+    control_reset(4);
+    mem = new;
+    be = new(mem);
+    model = new(mem);
+    clear_statistics();
+    core_reset(20);
+  endtask
+
+  initial begin
+    string next_name;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace=%d", trace_slice)) trace_slice = -1;
+    rng_seed(seed);
+    $display("NOTE run %s, seed %0d", test_name, seed);
+    run_test(test_name);
+    if ($value$plusargs("then=%s", next_name)) begin
+      $display("NOTE cycle %0d: %s ends with %0d errors, %s follows", now, test_name, errors, next_name);
+      restart();
+      test_name = {test_name, " then ", next_name};
+      run_test(next_name);
+    end
     finish_run();
   end
 

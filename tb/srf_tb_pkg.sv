@@ -172,6 +172,7 @@ package srf_tb_pkg;
     bit [79:0]   req;
     int unsigned written;   // version that an invalidate commits
     bit          measure;
+    longint      accepted = -1;
   endclass
 
   class srf_axi_op;
