@@ -150,16 +150,17 @@ were written on run ``top-8``, whose figures were within a few ps of these.
      - 0
      - 43 s
 
-Every session finds no register without a clock, and a few drivers without
-parasitics, all of them unused carry outputs (``CON``) of full adders
-(``FAx1``) in the top. Synthesis keeps a full adder whose sum alone is read,
-and leaves its carry unconnected or on a net with no load. The router then
-draws no wire for it and the extraction writes no net, so there is nothing
-to annotate, and no path starts or ends there. The release build has two
-(``_44010_/CON`` on net ``_24098_``, which has no load, and ``_44407_/CON``,
-unconnected), top-9 had two and top-8 one (``_43292_/CON``). The limit of 10
-leaves room for a few more after a change of the netlist, and any other kind
-of unannotated driver counts against it as well. Each session took about 2.2 GB on four threads, and the four sessions
+Every session finds no register without a clock. A driver may go without
+parasitics only if it has no net or its net has no load, because then no
+path starts or ends there. Such drivers are unused carry outputs (``CON``)
+of full adders (``FAx1``) in the top: synthesis keeps a full adder whose sum
+alone is read and leaves its carry unconnected or on a net with no load, the
+router draws no wire for it, and the extraction writes no net. Any other
+driver without parasitics, and any partly annotated one, fails the session,
+because its net would be timed with no wire. Each session writes the drivers
+that it found to ``unannotated.tsv`` (driver, net, loads, verdict), and the
+summary lists them. The current build has one (``_45110_/CON`` on net
+``_25164_``, which has no load). Each session took about 2.2 GB on four threads, and the four sessions
 took 2.5 minutes in all. The worst setup path ends in the top, from ``bret_valid``
 to ``u_return.ready``. The worst hold path at FF is a scan hop in the top,
 from ``u_egress`` to ``u_gather_column3``.
@@ -299,7 +300,7 @@ Limits of the check
 Bad inputs
 ----------
 
-Two make targets check that the run fails where it must.
+Three make targets check that the run fails where it must.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +316,11 @@ Two make targets check that the run fails where it must.
    * - ``test-flat-missing-spef``
      - The slice's SPEF missing, func at FF. The run must stop at once on the
        missing input.
+   * - ``test-flat-unannotated``
+     - The top's SPEF without the parasitics of the first net that a cell
+       output drives and a cell input reads
+       (``tests/cases/flat_drop_net.awk``), func at SS. The run must fail on
+       that driver, naming its net and its loads.
 
 The open clock is a case that slack alone would pass. With the registers of
 ``u_slice_3`` unclocked, the setup WNS went up to +79.6 ps, because the ends

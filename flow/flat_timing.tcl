@@ -3,7 +3,6 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
-set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
 set failures {}
 set started [clock milliseconds]
 file mkdir $out
@@ -52,16 +51,56 @@ read_spef $top_spef
 foreach slice $slices {
     read_spef -path $slice $slice_spef
 }
+# Drivers without parasitics
+# Only a driver with no net, or whose net has no load, may go without parasitics, because nothing is
+# timed through it (an unused full-adder carry, for example). Any other would be timed with no wire.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-puts [join [lrange [split $annotation \n] 0 40] \n]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+set lines [split $annotation \n]
+set first [lsearch -regexp $lines {Found \d+ unannotated drivers}]
+set second [lsearch -regexp $lines {Found \d+ partially unannotated drivers}]
+if {$first < 0 || $second < $first} {
     stop "no count of the drivers without parasitics"
 }
-set unannotated [expr {$unannotated + $partial}]
-if {$unannotated > $unannotated_limit} {
-    lappend failures "$unannotated drivers without parasitics, over the limit of $unannotated_limit"
+regexp {Found (\d+) unannotated drivers} [lindex $lines $first] -> unannotated
+regexp {Found (\d+) partially unannotated drivers} [lindex $lines $second] -> partial
+set drivers {}
+foreach line [lrange $lines [expr {$first + 1}] [expr {$second - 1}]] {
+    if {[string trim $line] ne ""} { lappend drivers [string trim $line] }
 }
+if {[llength $drivers] != $unannotated} {
+    stop "[llength $drivers] unannotated drivers listed, against a count of $unannotated"
+}
+if {$partial > 0} {
+    set listed [lmap line [lrange $lines [expr {$second + 1}] end] { string trim $line }]
+    lappend failures "$partial partially unannotated drivers: [join [lsearch -all -inline -not $listed {}] {, }]"
+}
+set allowed [open $out/unannotated.tsv w]
+foreach name $drivers {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        lappend failures "unannotated driver $name is not a pin"
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+        puts $allowed [join [list $name none 0 allowed] \t]
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction != output"]
+    set load_ports [get_ports -quiet -of_objects $net -filter "direction != input"]
+    set count [expr {[llength $loads] + [llength $load_ports]}]
+    if {$count == 0} {
+        puts $allowed [join [list $name [get_full_name $net] 0 allowed] \t]
+    } else {
+        puts $allowed [join [list $name [get_full_name $net] $count failed] \t]
+        lappend failures "driver $name of net [get_full_name $net] has $count loads and no parasitics"
+    }
+}
+close $allowed
+puts "flat: drivers without parasitics (driver, net, loads, verdict)"
+puts -nonewline [read [set listing [open $out/unannotated.tsv]]]
+close $listing
+set unannotated [expr {$unannotated + $partial}]
 puts "flat: parasitics read at [elapsed] s"
 
 # Constraints
