@@ -17,7 +17,6 @@ FLAT_SLICE_SDC_func := constraints/srf_slice_func.sdc
 FLAT_SLICE_SDC_shift := constraints/srf_slice_shift.sdc
 FLAT_LIBS_SS := $(SS_LIBS) $(srf_slice_MACRO_LIBS)
 FLAT_LIBS_FF := $(FF_LIBS) $(srf_slice_MACRO_LIBS)
-FLAT_UNANNOTATED_LIMIT ?= 10
 FLAT_THREADS := 4
 FLAT_TIMEOUT ?= 900
 
@@ -25,7 +24,7 @@ FLAT_TIMEOUT ?= 900
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_SLICE_SDC=$(FLAT_SLICE_SDC_$(1)) \
     FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
     FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$(2).spef \
-    FLAT_SLICE_COUNT=8 FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
+    FLAT_SLICE_COUNT=8
 
 # One session: $(call flat_session,OUT,ENVIRONMENT) is a shell command that gives the session's status
 flat_session = env $(2) timeout $(FLAT_TIMEOUT) $(call pnr_session,$(1)/flat.log,flow/flat_timing.tcl) > /dev/null
@@ -59,6 +58,11 @@ flat-timing: $(FLAT_STATUS)
 	      else \
 	          echo "$$(basename $$run): no result"; \
 	      fi; \
+	  done; \
+	  echo; echo "Drivers without parasitics (driver, net, loads, verdict)"; \
+	  for status in $(FLAT_STATUS); do \
+	      run=$$(dirname $$status); \
+	      [ -f $$run/unannotated.tsv ] && sed "s|^|$$(basename $$run)\t|" $$run/unannotated.tsv; \
 	  done; } | tee $(FLAT_OUT)/summary.txt
 	@failed=0; for status in $(FLAT_STATUS); do \
 	    if [ "$$(cat $$status)" != 0 ]; then \
@@ -76,7 +80,7 @@ flat-timing: $(FLAT_STATUS)
 FLAT_TEST_OUT := build/tests/flat
 
 # The top with the clock pin of u_slice_3 left open must fail the flat run.
-.PHONY: test-flat-open-clock test-flat-missing-spef
+.PHONY: test-flat-open-clock test-flat-missing-spef test-flat-unannotated
 test-flat-open-clock: flow/flat_timing.tcl tests/cases/flat_open_slice_clock.sed $(FLAT_TOP_NETLIST)
 	rm -rf $(FLAT_TEST_OUT)/open_clock && mkdir -p $(FLAT_TEST_OUT)/open_clock
 	sed -f tests/cases/flat_open_slice_clock.sed $(FLAT_TOP_NETLIST) > $(FLAT_TEST_OUT)/open_clock/srf_top.v
@@ -96,4 +100,16 @@ test-flat-missing-spef: flow/flat_timing.tcl
 	grep -q '^FLAT FAIL: missing input .*/FF.spef' $(FLAT_TEST_OUT)/missing_spef/flat.log
 	@echo "PASS: the missing SPEF stopped the flat run"
 
-$(FLAT_OUT)/%/status test-flat-open-clock test-flat-missing-spef: THREADS := $(FLAT_THREADS)
+# The top's SPEF without the parasitics of one net that has loads must fail the flat run.
+test-flat-unannotated: flow/flat_timing.tcl tests/cases/flat_drop_net.awk $(FLAT_TOP_SPEF)
+	rm -rf $(FLAT_TEST_OUT)/unannotated && mkdir -p $(FLAT_TEST_OUT)/unannotated
+	awk -f tests/cases/flat_drop_net.awk $(FLAT_TOP_SPEF) > $(FLAT_TEST_OUT)/unannotated/srf_top.spef \
+	    2> $(FLAT_TEST_OUT)/unannotated/dropped.txt
+	grep -q '^dropped ' $(FLAT_TEST_OUT)/unannotated/dropped.txt
+	if $(call flat_session,$(FLAT_TEST_OUT)/unannotated,$(call flat_env,func,SS,$(FLAT_TEST_OUT)/unannotated) \
+	    FLAT_TOP_SPEF=$(FLAT_TEST_OUT)/unannotated/srf_top.spef); then \
+	    echo "FAIL: the SPEF without one loaded net passed"; exit 1; fi
+	grep -q '^FLAT FAIL: func SS: driver .* has [0-9]* loads and no parasitics' $(FLAT_TEST_OUT)/unannotated/flat.log
+	@echo "PASS: the net without parasitics failed the flat run"
+
+$(FLAT_OUT)/%/status test-flat-open-clock test-flat-missing-spef test-flat-unannotated: THREADS := $(FLAT_THREADS)
