@@ -57,8 +57,13 @@ specification's limit of 28%.
 Outline
 -------
 
-The core is sized so that the cells as they stand at placement fill 52% of it
-together with the macros. That area adds to the synthesized cell area what
+The core was sized at the RTL freeze so that the cells as they stand at
+placement fill 52% of it together with the macros, and it is held at that
+size since, because the top's outline and the locked die limit follow from
+it. The floorplan still reports the core that 52% would give for the
+present netlist (123.444 × 83.970 µm), and the utilization follows from the
+cells (52.6% at the floorplan). The area that the sizing counts adds to the
+synthesized cell area what
 the flow adds before any repair: the scan swap (each ``DFFHQNx1`` of
 0.2916 µm² becomes an ``SDFHx1`` of 0.3645 µm²), a buffer at each port but the
 clock, and the taps.

@@ -44,6 +44,8 @@ set height [core_height $placed_area]
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round(($height + $width_over_height) / $site_width) * $site_width}]
 
+puts [format "core sized for %.0f%%: %.3f x %.3f um" [expr {100 * $utilization}] $width $height]
+lassign $core_frozen width height
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
 puts [format "cells %.1f um2, scan growth %.1f um2 (%d flops), %d port buffers %.1f um2, taps about %d, macros %.1f um2" \

@@ -6,6 +6,9 @@
 set utilization 0.52
 set utilization_tolerance {0.01 0.03}
 set width_over_height 39.5
+# The core is held at its size from the RTL freeze, because the top's outline and the die limit follow
+# from it. The sizing above is only reported against it.
+set core_frozen {122.904 83.430}
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
