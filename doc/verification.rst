@@ -304,12 +304,16 @@ run also fails if it has not ended after 200,000 cycles.
      - The sustained workload and its figures, below.
      - DR-3, DR-5, DR-6
    * - ``age_limit_max``
-     - AGE_LIMIT of 254, then 255. Two staged lines in each slice, one read
-       16 cycles before its age-out window opens (a hit) and one read just
-       after the window closes (a demand read, counted in ``AGE_CANCEL``). At
-       255 slice 0 is also filled with 64 staged lines, and once every window
-       has closed a hint of one of them and 63 new hints allocate and a 65th
-       is dropped as full.
+     - AGE_LIMIT of 85, 170, 254 and 255, so that every bit of the limit is
+       both 0 and 1. Two staged lines in each slice, hinted on consecutive
+       cycles, one read 4 cycles before its age-out window opens (a hit) and
+       one read just after the window closes (a demand read, counted in
+       ``AGE_CANCEL``). A bit of the limit stuck at 0 or 1 moves the age-out
+       by 16 cycles or more, and every such fault fails here except bit 0
+       stuck at 1, which the margin of the late read hides and which
+       ``aging`` catches. At 255 slice 0 is also filled with 64 staged lines,
+       and once every window has closed a hint of one of them and 63 new
+       hints allocate and a 65th is dropped as full.
      - Aging
    * - ``free_at_once``
      - A MemInv or MemInvNT of a staged line and a hint of the same line at

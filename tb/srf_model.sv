@@ -607,6 +607,7 @@ package srf_model_pkg;
           if (r.kind == K_STAGED && slice_quiet(slice_of(addr), r, now)) begin
             e.slot_held = now + 1;
             e.slot_free = now + 2;
+            if (e.killed > now + 1) e.killed = now + 1;
           end
         end
       end

@@ -2173,17 +2173,18 @@ module srf_tb;
     if (!sent && n != 0) fail($sformatf("%s: %0d requests sent for line 0x%012x, none expected", where, n, addr));
   endfunction
 
-  // run 13: the largest age limits
+  // run 13: age limits that set and clear every bit of AGE_LIMIT
 
   task automatic test_age_limit_max();
+    int limits[4] = '{85, 170, 254, 255};
     line_t early[$], late[$], full[$], lines[$];
     longint early_at[$], late_at[$];
     longint last;
     start(16, 32, 0);
     clear_counters();
 
-    // limits of 254 and 255: two lines in every slice, and at 255 slice 0 filled instead
-    for (int age_value = 254; age_value <= 255; age_value++) begin
+    foreach (limits[k]) begin
+      int age_value = limits[k];
       configure(16, 32, age_value);
       step(2 * SETTLE);
       clear_counters();
@@ -2191,21 +2192,27 @@ module srf_tb;
       late.delete();
       full.delete();
       model.entries_lo = 64;
+
+      // at 255 slice 0 is filled as well
       if (age_value == 255)
         for (int j = 0; j < 64; j++) begin
           full.push_back(fresh(0));
           hint(full[$]);
         end
+
+      // The hints are taken on consecutive cycles, so the early lines and the late lines
+      // each meet every other phase of the age prescaler. A limit that is one step off
+      // then moves some of them across an edge of the window.
       for (int s = age_value == 255 ? 1 : 0; s < 8; s++) begin
         early.push_back(fresh(s, s[0]));
         late.push_back(fresh(s, s[1]));
         hint(early[$]);
         hint(late[$]);
       end
-      wait_idle("lines staged at the largest limits");
+      while (!model.entries.exists(late[$])) step(1);
       early_at.delete();
       late_at.delete();
-      foreach (early[i]) early_at.push_back(model.entries[early[i]].age_lo - SETTLE);
+      foreach (early[i]) early_at.push_back(model.entries[early[i]].age_lo - 4);
       foreach (late[i]) late_at.push_back(model.entries[late[i]].age_hi + 1);
       last = 0;
       foreach (full[j])
@@ -2238,7 +2245,7 @@ module srf_tb;
       check_counters($sformatf("age limit %0d", age_value));
     end
     configure(16, 32, 0);
-    finish_checks("largest age limits");
+    finish_checks("age limits");
   endtask
 
   // run 14: an entry freed by a cancel or a read takes the next hint
