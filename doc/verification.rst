@@ -313,7 +313,15 @@ run also fails if it has not ended after 200,000 cycles.
        stuck at 1, which the margin of the late read hides and which
        ``aging`` catches. At 255 slice 0 is also filled with 64 staged lines,
        and once every window has closed a hint of one of them and 63 new
-       hints allocate and a 65th is dropped as full.
+       hints allocate and a 65th is dropped as full. At 85 and 170 slice 0 is
+       then filled with 64 staged lines, one hint every 16 cycles, so that
+       each entry ages at a prescaler tick of its own. Every line is read a
+       cycle after its own window closes (16(n+1)+8 cycles after its hint,
+       plus a cycle for each entry allocated in the 32 cycles before it) and
+       must give a demand read. The model's own bound allows a cancel of
+       every other entry of the slice ahead of each line, a margin that would
+       hide an entry aging two ticks late, so the test narrows it to this
+       window. All 64 entries thus see every bit of the limit at 0.
      - Aging
    * - ``free_at_once``
      - A MemInv or MemInvNT of a staged line and a hint of the same line at
@@ -517,7 +525,7 @@ simulator. Run times are for the Verilator build, on one thread.
      - 0.9
      - 22 throttle changes under load
    * - ``aging``, then ``age_limit_max``
-     - 1.7
+     - 1.9
      -
    * - ``invalidate``, then ``second_return``
      - 0.8

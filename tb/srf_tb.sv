@@ -2175,6 +2175,59 @@ module srf_tb;
 
   // run 13: age limits that set and clear every bit of AGE_LIMIT
 
+  // Slice 0 takes one hint every 16 cycles, so each entry ages at a prescaler tick of its
+  // own and is not queued behind the cancels of the others. Its window then closes
+  // 16(n+1)+8 cycles after its hint, plus a cycle for each entry of the slice allocated up
+  // to 32 cycles before it. The model allows a cancel for every other entry of the slice,
+  // which would hide an entry that ages two ticks late, so its bound is narrowed first.
+  task automatic spaced_slice(int age_value);
+    line_t lines[$];
+    longint read_at[$];
+    longint demand_before = demand_by_slice[0];
+    if (model.occupancy(0) != 0) begin
+      fail($sformatf("age limit %0d: slice 0 holds %0d entries before the spaced fill", age_value,
+                     model.occupancy(0)));
+      return;
+    end
+    model.entries_lo = 64;
+
+    for (int j = 0; j < 64; j++) begin
+      lines.push_back(fresh(0));
+      hint(lines[$]);
+      step(16);
+    end
+    foreach (lines[k])
+      if (!model.entries.exists(lines[k])) begin
+        fail($sformatf("age limit %0d: spaced hint %0d to slice 0 was not allocated", age_value, k));
+        return;
+      end
+
+    // window ends
+    foreach (lines[k]) begin
+      srf_entry e = model.entries[lines[k]];
+      int ahead = 0;
+      for (int j = 0; j < k; j++)
+        if (model.entries[lines[j]].alloc > e.alloc - 32) ahead++;
+      e.age_hi = e.alloc + 16 * (age_value + 1) + 8 + ahead;
+      read_at.push_back(e.age_hi + 1);
+    end
+
+    foreach (lines[k]) begin
+      wait_until(read_at[k]);
+      void'(read(lines[k]));
+    end
+    wait_idle($sformatf("age limit %0d, spaced slice", age_value));
+
+    foreach (lines[k])
+      if (requests_for(lines[k], read_at[k] - 1) == 0)
+        fail($sformatf("age limit %0d: entry %0d of slice 0 was read at cycle %0d, after its window, and no demand read was sent",
+                       age_value, k, read_at[k]));
+    if (demand_by_slice[0] - demand_before != 64)
+      fail($sformatf("age limit %0d: %0d demand reads from the spaced slice, 64 expected", age_value,
+                     demand_by_slice[0] - demand_before));
+    model.entries_lo = 48;
+  endtask
+
   task automatic test_age_limit_max();
     int limits[4] = '{85, 170, 254, 255};
     line_t early[$], late[$], full[$], lines[$];
@@ -2240,6 +2293,7 @@ module srf_tb;
         foreach (lines[j]) void'(read(lines[j]));
       end
       wait_idle($sformatf("age limit %0d", age_value));
+      if (age_value == 85 || age_value == 170) spaced_slice(age_value);
       model.entries_lo = 48;
       expect_exact($sformatf("age limit %0d", age_value));
       check_counters($sformatf("age limit %0d", age_value));
