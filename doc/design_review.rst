@@ -224,10 +224,12 @@ final netlists), the protocol models, and the top's run top-8.
        of slice-10 the third approach holds 863 and its return data is
        covered by the budget ECO, but flat hold in shift fails by 2.5 ps
        (``runs/top-19-slice-minimums.rst``). Release 1.2 holds 1,216
-       (``runs/release-1.2.rst``).
+       (``runs/release-1.2.rst``), and the build of the mended RTL 1,168
+       (``runs/top-21-rtl-mends.rst``).
      - ``make hold-check``, port offsets at SS, TT and FF in the flow, top
        sign-off hold and ``clocks`` (top-13, release 1.2)
-     - open, target missed: best figure 863 (patch), 1,216 in release 1.2
+     - open, target missed: best figure 863 (patch), 1,168 on the head of
+       main
    * - R11-2
      - The parking register (525 bits) and the first request register
        (80 bits) load from the port registers through one mux beside them.

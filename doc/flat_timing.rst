@@ -159,8 +159,9 @@ router draws no wire for it, and the extraction writes no net. Any other
 driver without parasitics, and any partly annotated one, fails the session,
 because its net would be timed with no wire. Each session writes the drivers
 that it found to ``unannotated.tsv`` (driver, net, loads, verdict), and the
-summary lists them. The current build has one (``_45110_/CON`` on net
-``_25164_``, which has no load). Each session took about 2.2 GB on four threads, and the four sessions
+summary lists them. The current build has three (``_44979_/CON`` on net
+``_25005_``, which has no load, and ``_45355_/CON`` and ``_45377_/CON``,
+unconnected). Each session took about 2.2 GB on four threads, and the four sessions
 took 2.5 minutes in all. The worst setup path ends in the top, from ``bret_valid``
 to ``u_return.ready``. The worst hold path at FF is a scan hop in the top,
 from ``u_egress`` to ``u_gather_column3``.

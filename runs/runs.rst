@@ -284,3 +284,11 @@ sign-off's. Area is the design area that the placer reports, slices included.
      - not read
      - 0
      - 93,974
+   * - :doc:`top-21-rtl-mends`
+     - sign-off, both levels, ``--record``
+     - +85.6
+     - 0
+     - +5.3
+     - not read
+     - 0
+     - 94,079

@@ -9,21 +9,26 @@ an 800 MHz core clock, as eight hardened slice partitions (`srf_slice`, four
 
 <img src="doc/figures/srf_top_routed.png" alt="Routed top, eight slices round the spine" width="480">
 
-The picture is the routed top of run top-20 at commit bd41d0b
-(`runs/top-20-port-buffer.rst`): the top on the slice of run slice-10,
-signal routing on M1 to M7 over the eight slice abstracts. Release 1.0's and
-1.1's routed tops look the same at this scale.
+The picture is the routed top of run top-21 at commit 574c4f9
+(`runs/top-21-rtl-mends.rst`): the top on the slice of run slice-11,
+signal routing on M1 to M7 over the eight slice abstracts. The routed tops
+of releases 1.0 to 1.2 look the same at this scale.
 
-**Status: release 1.2 signed off at both levels with the release bars, the
-lock check applied, and every check of our own passing.**
-Release 1.2 is commit 9e615eb. One `make signoff` with
-`SIGNOFF_OPTIONS=--release` in a new clone with an empty build folder and
-the locked limits beside it gave SIGNOFF PASS at `srf_slice` and at
-`srf_top`, each with its lock check applied and its record compared, and
-every check of our own passed on the same build, flat timing's budget check
-included: `make signoff` ended with status 0 (`runs/release-1.2.rst`,
-`doc/release.rst`). One target of the releases stays missed: hold buffers at
-the west ports and the early edge, 1,216 against 300 (open items below).
+**Status: the head of main is laid out at both levels and signed off, and
+every check of our own passes but one, which is listed.** The RTL mends four
+rules of the interface that release 1.2 broke: aging at `AGE_LIMIT` 255, an
+entry freed at once after its cancel or last read, one return an entry (and
+a demand index), and demand and promoted requests ahead of every queued
+speculative request of their slice. The testbench has a test for each, and
+flat timing allows a driver without parasitics only where its net has no
+load. Both levels were built again from an empty build folder at commit
+574c4f9 (runs slice-11 and top-21, `runs/top-21-rtl-mends.rst`), and one
+`make signoff` on that build gave SIGNOFF PASS at `srf_slice` and at
+`srf_top` and ended with status 0. The slice was signed off again with the
+last testbench (ee73cf1). One target stays missed: hold buffers at the west
+ports and the early edge, 1,168 against 300 (open items below). No release
+run has been made of the head of main. Release 1.2 is commit 9e615eb
+(`runs/release-1.2.rst`, `doc/release.rst`).
 
 Release 1.2 changes three things after release 1.1. The slice's return-data
 padding is fixed at its cause (run slice-10, `runs/slice-10-estimate.rst`):
@@ -35,23 +40,25 @@ side. The top ends with a budget ECO in flat timing's own frame (runs
 top-18, top-19), which sizes a chain of buffers to each slice input pin
 that it delivers under its minimum. And the same last stage puts a buffer
 back at each input port whose buffer a setup repair merged into a gate (run
-top-20, `runs/top-20-port-buffer.rst`). A slice now holds 22 hold buffers
-on its input paths (1,681 in release 1.1), and the block 235,870 placed
-cells (253,843).
+top-20, `runs/top-20-port-buffer.rst`). In release 1.2 a slice holds 22
+hold buffers on its input paths (1,681 in release 1.1), and the block
+235,870 placed cells (253,843).
 
-Release 1.0 is commit e768639 (`runs/release-1.0.rst`) and release 1.1 is
-commit fd9a1b8 (`runs/release-1.1.rst`). To build either, check out its
+Release 1.0 is commit e768639 (`runs/release-1.0.rst`), release 1.1 is
+commit fd9a1b8 (`runs/release-1.1.rst`) and release 1.2 is commit 9e615eb.
+To build any of them, check out its
 commit in a new clone, make `build/` a link to an empty folder, and run
 `make signoff SIGNOFF_OPTIONS=--release`; each took about 2 h 10 min on 15
 cores, and release 1.2 about 2 h 40 min.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff SIGNOFF_OPTIONS=--release`
-from a clean checkout of commit 9e615eb (`runs/release-1.2.rst`): the
-sign-off command at both levels, and the project's own checks on the same
-build, with `make hold-check` and `make slice-hold-check` run after it on
-that build. Release 1.0's and 1.1's figures are in `doc/release.rst`.
+Every figure below comes from the build of commit 574c4f9 from an empty
+build folder and one `make signoff` on it (`runs/top-21-rtl-mends.rst`):
+the sign-off command at both levels, the slice's again with the testbench
+of ee73cf1, and the project's own checks on the same build, with `make
+hold-check` and `make slice-hold-check` run on that build. The figures of
+releases 1.0 to 1.2 are in `doc/release.rst`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -59,34 +66,34 @@ that build. Release 1.0's and 1.1's figures are in `doc/release.rst`.
 | DRS lines per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | M2S requests per cycle | at least 1.0 | 1.000 | bench, `workload` run |
 | Fill and hit per slice | one each every 4 cycles | 4.000 cycles | bench, `workload` run |
-| Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +62.7 ps, hold +5.9 ps | slice sign-off |
-| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +77.5 ps, hold +5.2 ps in both modes | top sign-off |
-| Top hold margin (1.1) | at least +5 ps at FF | +5.2 ps in func and in shift | top sign-off `slack` |
-| Flat timing, top with slices | no negative slack | setup +61.9 ps at SS, hold +4.3 ps at FF, in both modes | `make flat-timing` |
-| Slice minimum input delays at every instance (1.1) | each group's minimum | every group met at every instance; `ret_data` earliest 32.9 ps against 30.8 ps | `make flat-timing` |
-| Port registers from the mean clock arrival | at most 62.5 ps | slice 12.3 ps, top 56.3 ps | sign-off `clocks` |
-| Partition utilization | 52% | 52.04% at the floorplan, 54.10% routed | `make target-check` |
+| Core clock, slice | 1,250 ps, SS and FF, 5% OCV | setup +79.3 ps, hold +0.7 ps | slice sign-off |
+| Core clock, top | 1,250 ps, SS and FF, 5% OCV | setup +85.6 ps, hold +5.3 ps in both modes | top sign-off |
+| Top hold margin (1.1) | at least +5 ps at FF | +5.3 ps in func and in shift | top sign-off `slack` |
+| Flat timing, top with slices | no negative slack | setup +66.5 ps at SS, hold +0.6 ps at FF, in both modes | `make flat-timing` |
+| Slice minimum input delays at every instance (1.1) | each group's minimum | every group met at every instance; `ret_data` earliest 32.6 ps against 30.8 ps | `make flat-timing` |
+| Port registers from the mean clock arrival | at most 62.5 ps | slice 14.8 ps, top 56.4 ps | sign-off `clocks` |
+| Partition utilization | 52% | 52.67% at the floorplan (core held at the RTL freeze's size), 54.66% routed | `make target-check` |
 | Channels between partitions | at most 12 um | 10.0 um, all six | `make target-check` |
-| SLVT share | at most 28% of cells | 0.83% of the chip (slice 0.56%, top 1.84%) | `make target-check` |
+| SLVT share | at most 28% of cells | 3.63% of the chip (slice 4.06%, top 2.02%) | `make target-check` |
 | Static IR drop, slice | at most 1.0% | 0.31% | slice sign-off |
 | Static IR drop, top | at most 1.5% | 0.87% | top sign-off |
-| Slice power (1.1) | at most 17 mW at SS on the workload | 15.03 mW (15.38 in 1.1, 22.7 in 1.0) | slice sign-off `power` |
-| Block power (1.1) | at most 150 mW at SS on the workload | 131.2 mW with the slices (134.0 in 1.1, 192.5 in 1.0) | top sign-off `power` |
-| Slice placed cells (1.1) | at most 25,938 | 23,206 | slice sign-off |
-| Block placed cells (1.2) | fewer than 253,861 | 235,870 (253,843 in 1.1) | slice and top sign-off |
-| Hold buffers at the west ports and the early edge (1.1) | at most 300 | 1,216 (missed; 1,158 in 1.1, 2,706 in 1.0) | `make hold-check` |
-| Hold buffers on a slice's input paths (1.1) | at most 100 | 22 (1,681 in 1.1) | `make slice-hold-check` |
+| Slice power (1.1) | at most 17 mW at SS on the workload | 15.03 mW (15.03 in 1.2, 15.38 in 1.1, 22.7 in 1.0) | slice sign-off `power` |
+| Block power (1.1) | at most 150 mW at SS on the workload | 131.5 mW with the slices (131.2 in 1.2, 134.0 in 1.1, 192.5 in 1.0) | top sign-off `power` |
+| Slice placed cells (1.1) | at most 25,938 | 24,018 (23,206 in 1.2) | slice sign-off |
+| Block placed cells (1.2) | fewer than 253,861 | 243,156 (235,870 in 1.2, 253,843 in 1.1) | slice and top sign-off |
+| Hold buffers at the west ports and the early edge (1.1) | at most 300 | 1,168 (missed; 1,216 in 1.2, 1,158 in 1.1, 2,706 in 1.0) | `make hold-check` |
+| Hold buffers on a slice's input paths (1.1) | at most 100 | 10 (22 in 1.2, 1,681 in 1.1) | `make slice-hold-check` |
 | DRC and LVS | clean | no violation at either level; LVS by tracing, ASAP7 has no LVS deck | sign-off `drc`, `lvs` |
-| Scan | chains of at most 400 flops | 20 chains of at most 302 flops a slice, 194 chains of at most 376 flops in all, every one shifts | `make scan-check` |
+| Scan | chains of at most 400 flops | 20 chains of at most 305 flops a slice, 194 chains of at most 382 flops in all, every one shifts | `make scan-check` |
 | Withdrawn 64x256 shape | none in any netlist | none in 6 netlists, the hand-off copies included | `make target-check` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95% (one survivor, not visible at the ports); top 100% and 100% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 100% and 95% (one survivor, unreachable); top 100% and 100% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at both levels, then the release bars | slice SIGNOFF PASS; top SIGNOFF PASS; both with `--release`, lock check applied, record compared | `make signoff SIGNOFF_OPTIONS=--release` |
-| Release run (1.2) | one clean `make signoff` with `--release`, every own check passing | make status 0 | `make signoff SIGNOFF_OPTIONS=--release` |
+| Sign-off | SIGNOFF PASS at both levels, then the release bars | slice SIGNOFF PASS; top SIGNOFF PASS; both with `--record`, no `--release` run of this build | `make signoff` |
+| Release run (1.2) | one clean `make signoff` with `--release`, every own check passing | met by release 1.2 (9e615eb); not run on the head of main | `make signoff SIGNOFF_OPTIONS=--release` |
 
-At synthesis a slice has 20,446 cells (6,022 flops and four macros) and the
-top's own logic 31,943. Routed, a slice has 23,206 placed cells and the top
-50,222, taps and fill aside, 235,870 in all (`doc/spec.rst`, first
+At synthesis a slice has 21,065 cells (6,086 registers and four macros)
+and the top's own logic 32,889. Routed, a slice has 24,018 placed cells and
+the top 51,012, taps and fill aside, 243,156 in all (`doc/spec.rst`, first
 estimates).
 
 Release 1.1 recovered power and area without a change of function, ports,
@@ -105,7 +112,8 @@ branch lies only 25 to 37 ps ahead of the mean while it is held inside the
 ports keep about one hold buffer a bit. Three approaches at the west ports
 have been made; the third leaves 863 buffers but fails flat hold in shift
 by 2.5 ps, so it is kept as a patch of the flow
-(`runs/top-16-west-ports.rst`, `runs/top-19-slice-minimums.rst`).
+(`runs/top-16-west-ports.rst`, `runs/top-19-slice-minimums.rst`). The patch
+stays in `runs/`, outside the build and CI, and applies at commit 3e1d78f.
 
 ## Open items
 
@@ -113,17 +121,17 @@ by 2.5 ps, so it is kept as a patch of the flow
 release 1.2 and on the head of main: hold buffers at the west ports and the
 early edge. These items stand open, each with its figure and cause:
 
-- **Hold buffers at the west ports** (target 300): 1,216 in release 1.2
-  (1,155 at the west ports, 61 at the early edge), 1,158 in release 1.1 and
-  2,706 in 1.0. The early branch gains only 25 to 37 ps at FF while it is
+- **Hold buffers at the west ports** (target 300): 1,168 on the head of
+  main (1,158 at the west ports, 10 at the early edge), 1,216 in release
+  1.2, 1,158 in release 1.1 and 2,706 in 1.0. The early branch gains only 25 to 37 ps at FF while it is
   held inside the 62.5 ps bound at SS (R11-1 in `doc/design_review.rst`).
   The best figure, 863, comes from the third approach
   (`runs/top-16-west-ports.rst`) on the slice of slice-10: its return data
   is covered by the budget ECO, but flat timing then fails hold in shift at
   FF by 2.5 ps, so it stays a patch (`runs/top-19-slice-minimums.rst`).
   Three approaches have been made.
-- **Block size.** The block has 235,870 placed cells in release 1.2 (253,843
-  in 1.1) against the plan's 216,000, because the top has twice its
+- **Block size.** The block has 243,156 placed cells on the head of main
+  (235,870 in release 1.2, 253,843 in 1.1) against the plan's 216,000, because the top has twice its
   estimated cells (`doc/spec.rst`).
 - **Spine wiring.** About 2,780 nets cross the spine's worst cut against the
   plan's 1,710 (DR-9). Global routing uses part of the router's reserve
@@ -145,7 +153,17 @@ early edge. These items stand open, each with its figure and cause:
   with no violation in either draw (`runs/release-1.0.rst`). On release
   1.1's and release 1.2's builds both draws (36 and 314 windows each) found
   no violation; the windows that they share were not counted
-  (`runs/release-1.1.rst`, `runs/release-1.2.rst`).
+  (`runs/release-1.1.rst`, `runs/release-1.2.rst`). On the head of main
+  only the first draw ran (36 and 314 windows, no violation).
+- **Margins.** The slice's hold at FF is +0.7 ps and flat hold across the
+  slice edges +0.6 ps on the head of main (+5.9 and +4.3 ps in release 1.2).
+  Both pass, with the slice's core 0.67 points over the 52% that it was
+  sized for (`runs/top-21-rtl-mends.rst`).
+- **Tests.** The cycle that the mended RTL gains on a free after an age-out
+  or a throttle cancel is not seen at the ports, so those parts of
+  `free_at_once` also pass on release 1.2's RTL. Bit 0 of `AGE_LIMIT` stuck
+  at 1 in a slice's age compare passes `age_limit_max` and is caught only by
+  the `aging` run (`doc/verification.rst`).
 
 ## RTL freeze
 
@@ -153,6 +171,7 @@ The RTL is frozen at commit 758c838, with 20,427 cells a slice and 32,635
 for the top's own logic at synthesis, a slice die of 125.064 x 85.59 um and
 a top die of 550.256 x 275.18 um (`runs/rtl-freeze.rst`). Later RTL
 changes need a reason from a report, a review finding or a failing test.
+The slice's core is held at the freeze's size, so both outlines stand.
 
 ## Tools
 
