@@ -129,8 +129,9 @@ The top's run in ``make signoff``::
 
 The top's bench, coverage and mutants in that run read the testbench of
 2640a37, or a copy that was being changed. They ran again with the last
-testbench in the CI rehearsal of ee73cf1 (``function_top``: lock, design,
-bench, coverage and mutants, all passing, with no survivor).
+testbench in the CI rehearsal of f84a65a, which holds the testbench of
+ee73cf1 (``function_top``: lock, design, bench, coverage and mutants, all
+passing, with no survivor; 14 of 14 steps passed).
 ``runs/signoff.csv`` holds both rows from these two runs.
 
 The slice's first draw of mutants on the mended RTL kept a second survivor,
